@@ -1,0 +1,359 @@
+Zeolite-DPD interface
+=====================
+
+This is what you see at the ports and registers of ``dpd``. It is complete enough to
+verify the block from, together with the function in the specification. Times are in
+cycles of the named clock. Where two requests can meet on one address or resource,
+the outcome is given, or the order is stated to be free.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Meaning
+   * - ``wave_data``
+     - in
+     - 128
+     - west
+     - dclk
+     - lane ``i`` in bits ``16i+15 .. 16i``: code in bits 13:0 (offset binary), markers in 15:14
+   * - ``wave_valid``
+     - in
+     - 1
+     - west
+     - dclk
+     - the word holds ``LANES`` samples
+   * - ``wave_hold``
+     - in
+     - 1
+     - west
+     - dclk
+     - the sequencer holds the output; tables may be written
+   * - ``dac_data``
+     - out
+     - 128
+     - east
+     - dclk
+     - corrected codes with their markers, same layout; zero while ``dac_valid`` is low
+   * - ``dac_valid``
+     - out
+     - 1
+     - east
+     - dclk
+     - ``wave_valid`` delayed by 11 cycles
+   * - ``dclk``, ``drst_n``
+     - in
+     - 1
+     - east
+     -
+     - 1.48 GHz clock and its reset
+   * - ``adc_data``
+     - in
+     - 56
+     - south
+     - oclk
+     - four 14-bit samples, sample ``k`` in bits ``14k+13 .. 14k``, earliest first
+   * - ``adc_valid``
+     - in
+     - 1
+     - south
+     - oclk
+     - the word is a real conversion
+   * - ``oclk``, ``orst_n``
+     - in
+     - 1
+     - south
+     -
+     - 592 MHz clock forwarded by the ADC, and its reset
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - north
+     - hclk
+     - AHB-Lite slave inputs (``hburst`` and ``hprot`` are not used)
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - north
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``hclk``, ``hresetn``
+     - in
+     - 1
+     - north
+     -
+     - 400 MHz fabric clock and its reset
+   * - ``sclk``, ``scan_mode``, ``scan_en``, ``scan_in[15:0]``
+     - in
+     -
+     - north
+     - sclk
+     - scan shift; ``scan_mode`` and ``scan_en`` must be low in functional use
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     - north
+     - sclk
+     - scan chain outputs; low in the RTL, driven by the chains after stitching
+
+With ``LANES`` below 8, ``wave_data`` bits above ``16 x LANES`` are ignored and the same
+bits of ``dac_data`` are zero.
+
+Waveform path
+-------------
+
+A word sampled at dclk edge ``n`` leaves on ``dac_data`` and ``dac_valid`` so that the DAC
+samples it at edge ``n + 11``. This holds for every word and in every state. There is
+no backpressure and no stall. The latency never changes, so markers stay aligned with
+their samples and channels stay aligned with each other.
+
+While ``dac_valid`` is low, ``dac_data`` is zero. Each sample of a valid word leaves with
+its markers and with the corrected code given in the specification's lane function,
+or with its code unchanged when the word is held, correction is disabled, or the word
+is not valid.
+
+The active ``CORR_EN`` bit changes at one word boundary for every lane at once. Which
+word is the first to see a committed change is not fixed relative to the AHB
+transfer, but the change is never split within a word.
+
+AHB-Lite slave
+--------------
+
+A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high. Only 32-bit
+transfers (``hsize`` = 2) to word-aligned addresses are served; any other size or
+alignment, and any address outside the map, ends with an ERROR response and changes
+nothing. An ERROR response takes two cycles: ``hreadyout`` low with ``hresp`` high, then
+both high. ``hrdata`` carries read data in the cycle that ends a read's data phase with
+OKAY, and is zero in every other cycle. Bursts are served as single transfers.
+
+Writes to ``ID``, ``STATUS`` and ``BLOCKS`` are ignored with OKAY. Register reads and
+writes complete with no wait state, except ``COMMIT``, ``SNAP`` writes and the table
+window, which wait for the dclk side as described below. Every transfer completes
+within 24 hclk cycles of the start of its data phase.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits (reset value)
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31:24 0x5A, 23:16 0x44, 15:8 ``LANES``, 7:0 0x01
+   * - 0x004
+     - ``CTRL``
+     - RW shadow
+     - 0 ``CORR_EN`` (0), 1 ``CAP_EN`` (0), 2 ``FIT_EN`` (0), 7:4 ``BLOCK_LOG`` (0), 11:8 ``MU`` (0)
+   * - 0x008
+     - ``CAPCFG``
+     - RW shadow
+     - 8:0 ``CAP_OFFSET`` (16), 17:16 ``ADC_PICK`` (0)
+   * - 0x00C
+     - ``FLOOR``
+     - RW shadow
+     - 24:0 ``ENERGY_FLOOR`` (0)
+   * - 0x010
+     - ``STEPMAX``
+     - RW shadow
+     - 15:0 ``STEP_MAX`` (0); values above 32767 act as 32767
+   * - 0x014
+     - ``COMMIT``
+     - WO, reads 0
+     - any write copies the shadow registers to the active ones
+   * - 0x018
+     - ``STATUS``
+     - RO
+     - 0 ``DCLK_RESET``, 1 ``OCLK_RESET``, 2 ``CAP_RUN``, 3 ``CAP_STALE``, 4 ``TBL_MID_UPDATE``,
+       5 ``FIT_BUSY``, 6 ``FIT_ACCUM``
+   * - 0x01C
+     - ``EVENTS``
+     - RW1C
+     - 0 ``CAP_REALIGNED`` (0), 1 ``DRST_SEEN`` (1), 2 ``BLOCK_DONE`` (0)
+   * - 0x020
+     - ``BLOCKS``
+     - RO
+     - 7:0 number of blocks applied since the last dclk reset, modulo 256
+   * - 0x024
+     - ``SNAP``
+     - RW
+     - write: arm; read: 31 ``SNAP_VALID``, 27:14 paired current code, 13:0 ADC sample
+   * - 0x800 .. 0xFFC
+     - ``TABLE``
+     - RW
+     - bank word: address bit 10 selects the bank (0 even, 1 odd), bits 9:2 the word address
+
+Unused bits read as zero and ignore writes. Shadow registers read back what was written.
+
+Status bits
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - ``DCLK_RESET``
+     - the dclk and fclk domains are in reset
+   * - ``OCLK_RESET``
+     - the oclk domain is in reset
+   * - ``CAP_RUN``
+     - capture is aligned and its read schedule is running
+   * - ``CAP_STALE``
+     - capture aligned since the last commit; no pair is used until the next commit
+   * - ``TBL_MID_UPDATE``
+     - the fitter is applying an update; the replicas may differ from the last block's values
+   * - ``FIT_BUSY``
+     - the fitter is in any state but IDLE
+   * - ``FIT_ACCUM``
+     - the fitter is accumulating a block
+   * - ``CAP_REALIGNED``
+     - capture realigned because the FIFO level left its window, or after an oclk reset
+   * - ``DRST_SEEN``
+     - a dclk reset took place (set after an hclk reset too); the tables may hold a partial
+       update or power-up contents and must be loaded before correction is enabled
+   * - ``BLOCK_DONE``
+     - a block was applied
+
+Each status level passes its own two-flop synchronizer, so a read can see a bit up to
+three hclk cycles late. The bits are independent, so a read during a change of state
+can show the old value of one bit and the new value of another.
+
+Commit
+~~~~~~
+
+A write to ``COMMIT`` holds the bus (``hreadyout`` low) until the dclk side acknowledges.
+The shadow values travel from holding registers that have no reset and load only while
+the handshake is idle. The dclk active registers take them at one dclk edge and the
+fclk active registers at the next fclk edge, before the acknowledge. Every commit
+clears ``CAP_STALE``. The write then ends with OKAY.
+
+If the dclk domain is in reset when ``COMMIT`` is written, or enters reset before the
+acknowledge, the write ends with ERROR and the active registers keep their reset
+values. If hresetn cuts a commit, the commit takes effect whole or not at all.
+
+Table window
+~~~~~~~~~~~~
+
+A table write sends one 32-bit word to the same bank and address of every lane. A table
+read returns the word from lane 0's bank. Each access is decided once in dclk, at the
+lanes' address stage:
+
+- It takes place and ends with OKAY if the word passing that stage reads no bank
+  (``wave_valid`` low, ``wave_hold`` high, or correction disabled) and no update is being
+  applied.
+- It is refused and ends with ERROR, changing nothing, if a word in that stage reads the
+  banks, if the fitter is applying (``TBL_MID_UPDATE``), or if the dclk domain is in reset
+  or enters reset before the answer.
+
+The response tells the outcome: a table write that ends with OKAY was written to every
+replica, and one that ends with ERROR was written to none. While ``wave_hold`` is high
+(or ``wave_valid`` low) and no update is applied, every table access succeeds. Around an
+edge of ``wave_hold`` the outcome depends on the dclk cycle of the decision, which is not
+fixed relative to hclk. An access in the cycle in which apply starts either completes
+before apply's first access or is refused.
+
+Pair snapshot
+~~~~~~~~~~~~~
+
+A write to ``SNAP`` clears ``SNAP_VALID`` and arms the snapshot. It holds the bus until
+the dclk side has taken the arm. The next pair that capture forms, used or not, is
+stored, and ``SNAP_VALID`` then reads 1 with the pair's ADC sample and current code.
+The stored pair stays until the next arm. A write while the dclk domain is in reset
+ends with ERROR.
+
+To calibrate ``CAP_OFFSET``, send a code sequence in which each code identifies its
+sample, arm the snapshot, read the pair, and move ``CAP_OFFSET`` by the distance in
+samples between the ADC sample's code and the paired code. Commit, and capture uses
+pairs from then on.
+
+Fitter and apply
+----------------
+
+The fitter's function is in the specification. Seen from the ports:
+
+- Apply writes only while ``wave_hold`` is high or samples read no bank. If
+  ``wave_hold`` falls during apply, apply pauses and ``TBL_MID_UPDATE`` stays set; the
+  lanes then correct with a table of which some words are updated and some are not.
+  Apply continues at the next hold.
+- When apply ends, every replica holds the same updated table, ``BLOCK_DONE`` is set and
+  ``BLOCKS`` counts up by one.
+- Clearing ``FIT_EN`` ends a block in CLEAR, ACCUM or SOLVE at once; a block in APPLY
+  finishes first.
+- AHB table accesses during apply end with ERROR.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Kept
+   * - ``drst_n``
+     - 64 dclk cycles
+     - lanes and output (``dac_valid`` low, ``dac_data`` zero), dclk and fclk active
+       configuration, capture read side, fitter, table bus, the previous code of lane 0
+     - table contents, accumulator contents (cleared before the next block)
+   * - ``orst_n``
+     - 16 oclk cycles
+     - ADC input register, FIFO write side
+     - everything else; capture flushes while the oclk domain is in reset and aligns
+       again after it, setting ``CAP_REALIGNED``
+   * - ``hresetn``
+     - 16 hclk cycles
+     - AHB slave, shadow registers, ``EVENTS`` (``DRST_SEEN`` set), requests of the
+       handshakes
+     - active configuration, commit and table holding registers, tables
+
+The minimum lengths let the slowest clock that must see each reset do so, and let
+every handshake that crosses to another domain return to idle on both sides. The
+dclk reset must last until hclk has seen it and dropped any request, and dclk has
+seen the request drop (about 10 ns); 64 dclk cycles (43 ns) covers it with margin.
+
+While a domain is in reset, its ports accept no transfer:
+
+- During a dclk reset, words on ``wave_*`` are ignored and ``dac_valid`` is low. AHB
+  ``COMMIT``, ``SNAP`` writes and table accesses end with ERROR; other registers work.
+- During an oclk reset, ADC words are not written into the FIFO.
+- During an hclk reset, ``hreadyout`` is high, ``hresp`` low and ``hrdata`` zero, and no
+  transfer is taken.
+
+Reset release. Each reset is synchronized, so its domain leaves reset on the second
+rising edge of its clock after the reset pin rises. The first transfer accepted is the
+one sampled on the third rising edge after the pin rises (for ``drst_n``, a word on
+``wave_*``; for ``hresetn``, an AHB address phase; for ``orst_n``, an ADC word). The
+fclk domain leaves reset two fclk edges after fclk restarts.
+
+A reset of one domain alone leaves every handshake idle on both sides:
+
+- A dclk reset aborts a commit or table access in flight: the hclk side sees
+  ``DCLK_RESET`` and ends the transfer with ERROR. Capture stops (``CAP_EN`` is
+  cleared), the fitter returns to IDLE, and ``DRST_SEEN`` is set. Load the tables
+  and commit again before enabling correction.
+- An oclk reset makes capture realign when it ends. Pairs are not used until the next
+  commit.
+- An hclk reset drops any request in flight; a commit or table write already taken by
+  the dclk side completes whole, and its answer is discarded. The first AHB transfer
+  after the reset is served normally, waiting if needed until the dclk side is idle.
+
+Scan
+----
+
+In shift mode, ``scan_mode`` and ``scan_en`` are high and every flip-flop is clocked by
+``sclk``. Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. The chains invert,
+since the kit's scan flip-flop has only an inverted output, and their order and
+inversions are listed with the stitched netlist.

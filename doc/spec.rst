@@ -1,0 +1,395 @@
+Zeolite-DPD specification
+=========================
+
+Zeolite-DPD corrects the incomplete settling of one DAC channel of a four-channel
+arbitrary waveform generator. It sits between the channel's waveform sequencer and
+the DAC core, takes eight 14-bit codes per dclk cycle (11.84 GS/s at 1.48 GHz), adds
+to each code a correction read from a 16 x 32 table indexed by the previous and the
+current code, and interpolates the table bilinearly. A block least-squares fitter
+learns the table from the observation ADC and writes its update into every table
+replica while the sequencer holds the output.
+
+The block is one flat level, ``dpd``, in ASAP7. Its ports, registers and the rules at
+each port are given in the interface specification. This document gives the function,
+the clocking, the floorplan and the budgets that the implementation follows.
+
+Sizing parameter
+----------------
+
+``LANES`` sets the number of lanes and table replicas. The planned value is 8 and the
+accepted range is 4 to 8. Eight lanes carry eight samples per cycle. At four lanes the
+channel runs at half rate (5.92 GS/s) on 12 macros. The value used for the hand-off is
+recorded with the first synthesis in the run records.
+
+Table
+-----
+
+The table holds 16 x 32 nodes of 16-bit signed values in units of 1/16 code LSB.
+Node row ``r`` (0 to 15) stands at previous code ``r x 16383/15`` and node column ``c``
+(0 to 31) at current code ``c x 16383/31``.
+
+Every lane has two banks, each one 256 x 32 single-port macro. The even bank holds rows
+0, 2, ... 14 and the odd bank rows 1, 3, ... 15. The word at address ``{r >> 1, c}``
+(3 bits, then 5 bits) of the bank of row ``r`` holds node ``(r, c)`` in bits 15:0 and node
+``(r, c+1)`` in bits 31:16, so every node is stored twice in its bank and one read of each
+bank gives the four corners of a cell. Column 31 words are never read by a lane. The
+fitter keeps their upper half unchanged.
+
+All replicas hold the same values at all times, except while an update is being
+written (see Fitter).
+
+Lane function
+-------------
+
+Each code is offset binary, 0 to 16383. For the sample in lane ``i``, the current code
+``cur`` is its own code and the previous code ``prev`` is the code of lane ``i-1`` of the
+same word, or for lane 0 the code of lane ``LANES-1`` of the last word that had
+``wave_valid`` set (zero after a dclk reset).
+
+Index. With ``p = prev x 15`` (18 bits) and ``q = cur x 31`` (19 bits), the row is
+``p[17:14]`` (0 to 14), the row fraction ``fr = p[13:4]``, the column ``q[18:14]`` (0 to 30)
+and the column fraction ``fc = q[13:4]``. The fractions are in units of 1/1024.
+
+Interpolation. With the corners ``n00 = node(r, c)``, ``n01 = node(r, c+1)``,
+``n10 = node(r+1, c)`` and ``n11 = node(r+1, c+1)``, the exact interpolated value is
+``S / 2^20`` node units, where
+
+.. code-block:: text
+
+   S = n00 * 2^20 + fc * (n01 - n00) * 2^10
+       + fr * ((n10 - n00) * 2^10 + fc * (n11 - n10 - n01 + n00))
+
+The corrected code is ``sat(floor((cur * 2^24 + S + 2^23) / 2^24), 0, 16383)``. The
+correction is therefore rounded once, from full precision to a whole LSB, half up.
+This is the same as bilinear interpolation with weights ``(1-fr)(1-fc)``, ``(1-fr)fc``,
+``fr(1-fc)`` and ``fr fc``.
+
+A sample is corrected only when its word has ``wave_valid`` set, ``wave_hold`` clear and
+the active configuration has correction enabled. Any other sample leaves with its
+code unchanged and reads no bank. While ``dac_valid`` is low, ``dac_data`` is zero.
+
+Pipeline and latency
+--------------------
+
+The lane is a fixed pipeline with no handshake and no stall. A word that is on the
+``wave_*`` ports at dclk rising edge ``n`` is on the ``dac_*`` ports at edge ``n + 11``, in
+every state (correcting, bypassed, held, during table access and apply). The latency is
+counted from port to port, on the edges at which the sequencer's data is sampled and
+the DAC samples the output.
+
+.. list-table:: Pipeline registers
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Work in the cycle before the edge
+   * - n
+     - input register, beside the west pins, free dclk
+     - port
+   * - n+1
+     - lane input
+     - transport to the lane
+   * - n+2
+     - index and bank addresses
+     - ``x15`` and ``x31``, row, column, fractions, addresses, swap flag, table-port mux
+   * - n+3
+     - macro input latch
+     - address to the macro pins
+   * - n+4
+     - corners
+     - macro read, odd-row swap
+   * - n+5
+     - differences
+     - ``n01-n00``, ``n10-n00``, ``n11-n10-n01+n00``
+   * - n+6, n+7
+     - ``A`` and ``C``
+     - ``A = n00 x 2^10 + fc x (n01-n00)`` and ``C = (n10-n00) x 2^10 + fc x (n11-n10-n01+n00)``,
+       two stages each
+   * - n+8
+     - partial sums
+     - ``fr x C`` compressed with ``A x 2^10``, the code and the rounding constant
+   * - n+9
+     - corrected code
+     - final add, shift, saturation
+   * - n+10
+     - output register, beside the east pins
+     - transport
+
+The computation of ``C`` in parallel with ``A`` removes the stage that would compute
+``b - a``, so the port-to-port latency is 11 with eleven registers in series. The first
+and last stages carry only transport, because lane ``LANES-1``'s input and lane 0's
+output lie about 220 um from their pins.
+
+Table port
+----------
+
+The banks are single-port. A table access (an AHB table word, or a read or write of
+the fitter's apply engine) is issued from the centre on the table bus and reaches every
+lane's input register together with a word. It is decided once, at the lane's address
+stage: it takes place if the word in that stage reads no bank, and is refused
+otherwise. Because every sample of a word reads or none does, the decision is the same
+in every lane, and the issuer knows it in the cycle of issue. A write goes to the same
+bank and address of every lane in the same cycle. A read returns lane 0's word five
+dclk cycles after issue.
+
+Capture
+-------
+
+The observation ADC delivers four 14-bit samples per oclk cycle. oclk is derived from
+the same reference as dclk and is exactly 2/5 of its frequency, but its phase is
+unknown, so it is timed as asynchronous. The ADC word passes an input register on a
+short free oclk branch beside the south pins, then an asynchronous FIFO of 8 entries
+with Gray-coded pointers, written on oclk and read on dclk.
+
+Alignment. When capture is enabled, the read side flushes the FIFO (its read pointer
+takes the synchronized write pointer) and waits until the FIFO holds 4 words as seen
+through the pointer synchronizer. From then on it reads word ``j`` (counting from 0 at
+the first read) at dclk cycle ``R + floor(5j/2)``, where ``R`` is the cycle of the first
+read: two words in every five cycles, exactly the write rate. This start is an
+alignment. The FIFO and the read schedule then keep running for as long as capture is
+enabled, through solve, apply and clear, so that the mapping from ADC words to emitted
+samples stays fixed.
+
+Realignment. At each scheduled read the read side checks the FIFO level as seen
+through the synchronizer. If it is below 2 or above 6 (a lost or drifting oclk, an oclk
+reset), capture flushes, aligns again, and sets the sticky flag ``CAP_REALIGNED``.
+
+Pairing. Emitted samples are counted at the input register: the sample in lane ``i``
+of the word held there in dclk cycle ``w`` has index ``8w + i``. ADC word ``j`` read in
+cycle ``w_j = R + floor(5j/2)`` has its sample ``adc_pick`` paired with the code pair
+(``prev``, ``cur``) of emitted sample
+
+.. code-block:: text
+
+   s_j = 8 * w_j + 4 * (j mod 2) + 5 * adc_pick - cap_offset
+
+``cap_offset`` (16 to 383 samples; smaller values act as 16) absorbs the loop delay
+from the input register through the lane, the DAC, the ADC and the FIFO. Each ADC
+word covers 20 emitted samples, so ``s_j`` steps by 20 and the word and lane of the
+paired sample alternate between two delays. The paired code pair comes from a delay
+line of selected samples, up to 48 cycles deep.
+
+Calibration. Because the read start is decided through a synchronizer, the mapping
+can change by up to eight samples from one alignment to the next. Every alignment
+therefore sets ``CAP_STALE``, and while it is set no pair is used. Software measures
+the loop delay with the pair snapshot register, writes ``cap_offset`` and commits,
+which clears ``CAP_STALE``. A snapshot holds the ADC sample and the paired current code
+of one pair, so with a code sequence that identifies each sample, software finds the
+offset to one sample.
+
+Pair filter. Each emitted sample carries a ``corrected`` flag: its word was valid,
+not held, correction was enabled and the tables were not mid-update. A pair is used
+only when the sample and its previous sample were both corrected, the ADC word had
+``adc_valid`` set, and ``CAP_STALE`` is clear. Delay-line flags are cleared at every
+alignment, so pairs from before it are never used. After ``wave_hold`` falls, pairs are
+used only once both codes were emitted after the fall. Pairs pass to the fitter's
+fclk domain through a two-entry buffer, because the schedule's reads fall on both
+dclk phases.
+
+Fitter
+------
+
+The fitter runs on fclk (740 MHz, dclk divided by two). It has four accumulator
+macros, each 128 x 64 two-port, one for each (row parity, column parity). Node
+``(r, c)`` lives in macro ``2 x (r mod 2) + (c mod 2)`` at address ``{r >> 1, c >> 1}``
+(3 bits, then 4 bits).
+
+States. The fitter idles while ``fit_en`` is clear. When ``fit_en`` is set it clears
+every accumulator word, accumulates a block, solves, applies, and then clears and
+accumulates again for as long as ``fit_en`` stays set. Clearing every word before each
+block also clears what a reset, an abandoned block or power-up left in the macros.
+
+.. list-table:: Fitter states
+   :header-rows: 1
+
+   * - State
+     - Work
+     - Leaves when
+   * - IDLE
+     - nothing; pairs are dropped
+     - ``fit_en`` set: CLEAR
+   * - CLEAR
+     - writes zero to all 128 words of each accumulator
+     - done: ACCUM; ``fit_en`` clear: IDLE
+   * - ACCUM
+     - accumulates used pairs
+     - ``2^(8+B)`` used pairs: SOLVE; ``fit_en`` clear: IDLE
+   * - SOLVE
+     - replaces each word with its node's step
+     - done: APPLY; ``fit_en`` clear: IDLE
+   * - APPLY
+     - adds the steps to every table word, under hold
+     - done: CLEAR if ``fit_en`` is set, else IDLE
+
+``B`` is ``BLOCK_LOG`` of the active configuration, limited to 8 (blocks of 2^8 to 2^16
+pairs). A block that has started to apply always finishes, so the replicas stay
+consistent.
+
+Accumulate. For each used pair, with ``row``, ``fr``, ``col`` and ``fc`` from ``prev`` and
+``cur`` as in the lane:
+
+.. code-block:: text
+
+   w11 = fr * fc                       (20 bits)
+   w10 = fr * 1024 - w11
+   w01 = fc * 1024 - w11
+   w00 = 2^20 - fr * 1024 - fc * 1024 + w11
+   w   = min(511, wfull >> 11)         for each corner
+   e   = clip(adc - cur, -8191, 8191)
+   E  += w * e                         (39-bit signed, per corner node)
+   W  += (w * w) >> 9                  (25-bit unsigned, per corner node)
+
+The corner nodes are ``(row, col)``, ``(row, col+1)``, ``(row+1, col)`` and
+``(row+1, col+1)``. They have four distinct parities, so each accumulator macro gets
+exactly one read-modify-write per pair. A word holds ``E`` in bits 38:0 and ``W`` in bits
+63:39. A block of 2^16 pairs at full weight and full-scale error on one node cannot
+overflow either field. Pairs on the same node in consecutive cycles are forwarded
+around the macro's read-to-write gap, so the result equals a sequential sum.
+
+Solve. For each node, with ``mu`` the active ``MU``, ``F`` the active ``ENERGY_FLOOR`` and
+``M`` the active ``STEP_MAX``:
+
+.. code-block:: text
+
+   if W == 0 or W < F:   step = 0
+   else:                 q    = trunc(16 * E / W)          (rounded toward zero)
+                         step = clamp((-q) >>> (mu + 2), -M, M)
+
+``>>>`` is an arithmetic shift, which rounds toward minus infinity. The fixed shift of
+2 accounts for the four nodes that share each sample: a sample at the centre of a cell
+weighs every corner by 1/4, so a full step on each node would correct four times the
+error. The step replaces the node's accumulator word (bits 15:0, sign-extended).
+
+Apply. Apply waits for ``wave_hold``. For each bank word ``(r, c)`` it reads the old word
+from lane 0's bank and writes
+
+.. code-block:: text
+
+   lo = sat16(old[15:0]  + step(r, c))
+   hi = sat16(old[31:16] + step(r, c+1))     (c < 31; for c = 31, hi = old[31:16])
+
+to the same bank and address of every lane. A refused read or write is repeated. While
+``wave_hold`` is low the engine waits, and the status shows the tables as mid-update.
+``sat16`` saturates to -32768 .. 32767.
+
+Configuration and status
+------------------------
+
+Software writes shadow registers on hclk and then writes ``COMMIT``, which copies them
+into the active registers of the dclk and fclk domains by a request and acknowledge
+handshake. The shadow values are sent from holding registers that have no reset and
+load only while both sides of the handshake are idle, so a reset of hclk during a
+commit cannot change the data that dclk and fclk capture. The commit receivers and
+the active registers stay on free clock branches, so a commit completes while the
+datapath and the fitter are gated.
+
+Status returns to hclk through synchronizers (levels), toggle synchronizers (sticky
+events) and a Gray-coded counter (applied blocks). The register map and the rules
+for requests that meet on one resource are in the interface specification.
+
+Resets
+------
+
+There are three reset inputs, all active low and asynchronous at the pins: ``drst_n``
+resets the dclk and fclk domains, ``orst_n`` the oclk domain and ``hresetn`` the hclk
+domain. Each is synchronized to its clocks, asserted at once and released on the
+second edge of the clock. Functional flip-flops have synchronous resets, and every
+clock gate is forced open while its domain is in reset, so that the reset reaches
+every register. The divide-by-2 that makes fclk is held by ``drst_n``, and the fclk
+domain leaves reset two fclk edges after fclk restarts.
+
+The minimum lengths are set by the slowest clock that must see each reset, plus the
+handshakes that must return to idle on the other side. They are given with the other
+reset rules in the interface specification.
+
+Clocks, gating and scan
+-----------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Root
+     - Gated branches
+     - Free branches
+   * - dclk, 1.48 GHz
+     - east pin, trunk to the die centre, scan mux with sclk
+     - lanes, banks and output register (a valid word in flight or a table access pending);
+       capture read side (capture enabled)
+     - input register, gate enables, divider, reset synchronizers, commit receivers,
+       active configuration, table bus, status synchronizers
+   * - fclk, 740 MHz
+     - divide-by-2 of the muxed dclk at the centre, scan mux with sclk after it
+     - fitter and accumulators (fitter enabled or busy)
+     - pair buffer read side, commit receivers, active configuration
+   * - oclk, 592 MHz
+     - south pin, scan mux with sclk
+     - FIFO write side (capture enabled, synchronized to oclk)
+     - ADC input register, beside the pins
+   * - hclk, 400 MHz
+     - north pin, scan mux with sclk
+     - shadow register bank (a write pending)
+     - AHB slave, handshakes, status
+
+dclk and fclk are timed together in both directions. Every path between them is a
+single-cycle path of the slower clock (2:1), and the gated branches, the divider and
+the macro clock pins arrive apart, so the clock tree balances the macro clock pins on
+the register tree and every 2:1 path is closed for hold at the fast corner with its
+skew in view. oclk and hclk are asynchronous to dclk and to each other.
+
+In scan shift (mode ``shift``), ``scan_mode`` selects sclk at every root, ``scan_en``
+holds every clock gate open, and the reset synchronizer outputs are held inactive.
+Sixteen chains of at most about 1,000 flops each are ordered by clock tree, with a
+lockup latch wherever a chain passes from one tree to another. No chain ends on a
+synchronizer's first stage. ``scan_out`` is tied low in the RTL and rewired when the
+chains are stitched.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2.2:1 with the long side east-west, sized from the
+first synthesis at 63% starting utilization. The waveform enters on the west edge and
+leaves on the east edge, so the lanes lie side by side from west to east, and every
+bus runs east-west through the band between the macro rows.
+
+- Table banks stand in two rows along the north and south core edges, even banks
+  north and odd banks south. Lanes 0 to 3 take the west part and lanes 4 to 7 the east
+  part, each lane a column about 23 um wide with its two banks vertically aligned.
+  Macro pins (horizontal M4 on one edge) face the lane's own logic.
+- A central column of 40 to 60 um between lanes 3 and 4 holds the four accumulator
+  macros as two back-to-back pairs facing pin channels near the south edge, the
+  fitter and capture above them near the ADC pins, the AHB block near the north pins,
+  and the clock roots.
+- The band between the macro rows carries the input and output buses.
+- The output register sits far enough inside the east edge that its wire meets the
+  DAC's 40 ps hold at the fast corner without a chain of delay cells.
+- Power: M1 rails, M5 and M6 straps over cells and macros, M7 straps, and an M8/M9
+  mesh with block pins on M9. Signals stay on M1 to M7.
+
+Two macro rows need an outline of about 100 um or more, which holds for 6 to 8 lanes.
+Below that, one row of back-to-back bank pairs along the north edge is used.
+
+Budgets
+-------
+
+dclk stage. The period is 675.7 ps. Setup uncertainty (20 ps), up to 60 ps of skew
+between branches, 5% OCV on the clock paths (about 2 x 0.05 x 380 ps = 38 ps), and the
+scan flop's clock-to-output and setup (about 90 ps) leave about 425 ps of logic and
+wire in a dclk stage. The macro read (218 ps in its typical view, 240 ps with the 10%
+derate) therefore gets a stage of its own, every multiply gets two, and the cross-die
+transport gets the first and last stages alone.
+
+Hold. About 1,250 macro input pins need 50 ps of hold each. The macro clock pins hang
+on the register tree, so this is met by clock balance with few buffers. Hold-fixing
+cells stay under 7% of standard-cell area.
+
+Idle power. Armed (correction enabled), with no valid samples and the fitter and
+capture off, only the input register, the clock roots, the gate enables and hclk
+toggle. Idle power is at most 15% of full-load standard-cell power.
+
+Threshold voltage. At most 25% of instances are SLVT. Synthesis maps with RVT and LVT,
+and SLVT is used only where a path needs it.
+
+IR drop. Static drop at most 3% per rail, with 3 mW per table macro and 1.5 mW per
+accumulator macro. The macros' Liberty gives about 4 mW each at full rate, so the grid
+keeps margin over these estimates.
