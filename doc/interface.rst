@@ -159,7 +159,7 @@ Register map
    * - 0x008
      - ``CAPCFG``
      - RW shadow
-     - 8:0 ``CAP_OFFSET`` (16), 17:16 ``ADC_PICK`` (0)
+     - 8:0 ``CAP_OFFSET`` (16; below 16 acts as 16, above 383 as 383), 17:16 ``ADC_PICK`` (0)
    * - 0x00C
      - ``FLOOR``
      - RW shadow

@@ -163,11 +163,12 @@ cycle ``w_j = R + floor(5j/2)`` has its sample ``adc_pick`` paired with the code
 
    s_j = 8 * w_j + 4 * (j mod 2) + 5 * adc_pick - cap_offset
 
-``cap_offset`` (16 to 383 samples; smaller values act as 16) absorbs the loop delay
+``cap_offset`` (16 to 383 samples; smaller values act as 16 and larger ones as 383) absorbs the loop delay
 from the input register through the lane, the DAC, the ADC and the FIFO. Each ADC
 word covers 20 emitted samples, so ``s_j`` steps by 20 and the word and lane of the
 paired sample alternate between two delays. The paired code pair comes from a delay
-line of selected samples, up to 48 cycles deep.
+line of selected samples, up to 48 cycles deep. The pairing is defined
+for eight lanes, the planned size.
 
 Calibration. Because the read start is decided through a synchronizer, the mapping
 can change by up to eight samples from one alignment to the next. Every alignment

@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who
+were given only the requirements and the plan. They worked concrete cases through it
+and reported faults that they could show. A second review of the plan added six
+cases (C1 to C6). Each fault below was fixed in the plan and the specification, and
+the last column names the bench run (``+test=NAME``) or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - dclk/oclk is 5/2, so ADC word ``j`` holds DAC samples ``20j + 5k`` plus an offset. A
+       fixed lane and delay pair the right code with only about one word in four.
+     - serious
+     - oclk frequency-locked at 2/5; FIFO flushed at alignment, read on a fixed 2-in-5
+       schedule; the paired sample steps by 20 and its delay alternates
+     - ``fitter`` (bit-exact table after a block), ``capture`` (oclk phase swept over one
+       dclk cycle)
+   * - R2
+     - With 9-bit weights, ``w x w`` is up to 2^18, so a 25-bit energy sum wraps after
+       about 128 pairs, and the quotient lacked the x16 node scale.
+     - serious
+     - weights saturate at 511, error clipped to 8191, energy adds ``(w x w) >> 9``;
+       step = ``-(16 E / W)``, shifted
+     - ``bigblock`` (2^16 pairs on one node at full weight and error)
+   * - R3
+     - Pairs from held, invalid or uncorrected samples were accumulated, pushing
+       converged nodes away by the whole settling error.
+     - serious
+     - a corrected flag rides with every code; a pair needs both codes corrected;
+       flags cleared at alignment
+     - ``filter``
+   * - R4
+     - An AHB table access could wait without bound for a hold, write mid-waveform, or
+       lose its answer to a dclk reset.
+     - serious
+     - each access is decided once at the lanes' address stage and answered within a
+       fixed bound; refused, during apply, or cut by a reset ends with ERROR
+     - ``table``, ``resets``
+   * - R5
+     - A commit could not complete while the receiving branch was gated, so the fitter
+       could never be started from idle.
+     - serious
+     - commit receivers, active registers and status synchronizers on free branches
+     - ``commit``
+   * - R6
+     - A node touched once by a light pair got a full-scale step.
+     - serious
+     - programmable energy floor (step zero below it) and step clamp
+     - ``filter``
+   * - R7
+     - Eight lanes of 27 um left 24 um for a centre column that needs over 33 um for
+       the accumulator macros.
+     - serious
+     - lanes about 23 um, centre column 40 to 60 um set from synthesis, accumulators
+       as two back-to-back pairs
+     - floorplan stage and the CI floorplan check
+   * - R8
+     - The dclk stage budget was about 100 ps too generous, and the cross-die stages
+       had no margin.
+     - serious
+     - about 425 ps of logic per stage; first and last lane stages carry transport only
+     - placed timing at SS (run records), setup at sign-off
+   * - R9
+     - Two macro rows do not fit an outline below about 100 um (four lanes).
+     - serious
+     - two rows only from six lanes up, else one row of back-to-back pairs
+     - floorplan stage at the chosen ``LANES``
+   * - R10
+     - Rounding to 1/16 and then to LSB rounded twice; a node value was read in the
+       wrong units.
+     - minor
+     - nodes in 1/16 LSB, rounded once from full precision, half up
+     - ``workload`` (random codes against the model), ``bypass`` (half-LSB boundary)
+   * - R11
+     - The odd-row corner swap was placed before the read data existed.
+     - minor
+     - the swap flag rides down and acts on the read data
+     - ``bypass`` (odd-row cases)
+   * - R12
+     - In shift, chains that pass from a short clock tree to a long one miss hold.
+     - minor
+     - chains ordered by tree, a lockup latch at each change of tree
+     - shift-mode hold at sign-off, scan shift simulation
+   * - R13
+     - Halfword table writes break the two copies of a node.
+     - minor
+     - the table window takes 32-bit words only; other sizes get ERROR
+     - ``table``
+   * - R14
+     - The unit cell estimates did not give the required saving at four lanes.
+     - minor
+     - about 9,200 cells per lane and 8,200 shared, replaced by the first synthesis
+     - first synthesis record in runs/
+   * - R15
+     - The DAC output and ADC input registers had no hold margin where they were placed.
+     - minor
+     - ADC register on a short free oclk branch at the pins; output register placed
+       so that its wire meets the DAC hold
+     - port hold at FF and SS at sign-off
+   * - C1
+     - A read start through a synchronizer moves the word-to-sample mapping by four or
+       eight samples from one start to the next, and capture restarted after every
+       block, so a calibrated offset kept failing.
+     - serious
+     - capture aligns once and keeps running through solve and apply; every alignment
+       sets ``CAP_STALE`` and no pair is used until software measures the offset with
+       the snapshot register and commits
+     - ``capture``, ``fitter``
+   * - C2
+     - Twelve registers in series gave 12 cycles from port to port.
+     - serious
+     - ``C = (b - a) x 2^10`` computed in parallel with ``A``; eleven registers; latency
+       defined from port to port
+     - ``workload`` (``FIGURE latency_cycles``)
+   * - C3
+     - An apply read that met a sample read a wrong word and wrote it, with the steps
+       added, into every replica.
+     - serious
+     - apply reads are decided and answered like writes, and a refused read is repeated
+     - ``table`` (apply with hold edges), ``fitter``
+   * - C4
+     - At ``mu`` = 0 every node corrects the whole error as if alone, so the error grows
+       fourfold per block; at ``mu`` = 1 it oscillates.
+     - serious
+     - a fixed shift of 2 on every step
+     - ``fitter`` (several blocks, error shrinks)
+   * - C5
+     - A dclk reset during apply leaves the two copies of a node unequal, and old
+       accumulator contents enter the next block.
+     - serious
+     - every block starts with a clear of all accumulator words; a dclk reset sets
+       ``DRST_SEEN`` and clears correction until software loads and commits
+     - ``resets``
+   * - C6
+     - An hclk reset during a commit or table write changed the data while dclk
+       captured it.
+     - serious
+     - data sent from holding registers without reset, loaded only while the handshake
+       is idle; hresetn clears only the request
+     - ``resets``
