@@ -99,8 +99,8 @@ the DAC samples the output.
      - corners
      - macro read, odd-row swap
    * - n+5
-     - differences
-     - ``n01-n00``, ``n10-n00``, ``n11-n10-n01+n00``
+     - differences and multiply operands
+     - ``n01-n00``, ``n11-n10-n01+n00``, and the recoded digits of ``fc``
    * - n+6, n+7
      - ``A`` and ``C``
      - ``A = n00 x 2^10 + fc x (n01-n00)`` and ``C = (n10-n00) x 2^10 + fc x (n11-n10-n01+n00)``,
