@@ -1,0 +1,18 @@
+# Team tools
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Synthesis: netlist, report folder, sources
+synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3)
+
+# Layout: one flow script in a fresh session
+run_layout = $(LAYPNR) -exit $(1)
+
+# Simulation: file list, top module, seed
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+
+# Equivalence: job file
+prove_equal = $(EQCHECK) --config $(1)
