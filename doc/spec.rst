@@ -178,11 +178,18 @@ which clears ``CAP_STALE``. A snapshot holds the ADC sample and the paired curre
 of one pair, so with a code sequence that identifies each sample, software finds the
 offset to one sample.
 
+Because only one sample of each ADC word is ever paired, the FIFO holds the picked
+sample and the word's valid bit, not the whole word. ``adc_pick`` therefore acts on
+the write side, and any change of it, like a change of ``cap_offset``, restarts the
+refill described below.
+
 Pair filter. Each emitted sample carries a ``corrected`` flag: its word was valid,
 not held, correction was enabled and the tables were not mid-update. A pair is used
 only when the sample and its previous sample were both corrected, the ADC word had
-``adc_valid`` set, and ``CAP_STALE`` is clear. Delay-line flags are cleared at every
-alignment, so pairs from before it are never used. After ``wave_hold`` falls, pairs are
+``adc_valid`` set, and ``CAP_STALE`` is clear. After every alignment, and after
+a commit that changes ``cap_offset`` or ``adc_pick``, no pair is used and no snapshot
+is taken until the delay line has refilled with samples chosen under the new
+settings (11 frames of five dclk cycles), so pairs from before it are never used. After ``wave_hold`` falls, pairs are
 used only once both codes were emitted after the fall. Pairs pass to the fitter's
 fclk domain through a two-entry buffer, because the schedule's reads fall on both
 dclk phases.
