@@ -14,13 +14,16 @@ FLOW_SETTINGS := flow/settings.tcl
 FUNC_SDC := constraints/func.sdc
 export BUILD_DIR := $(abspath $(FLOW_DIR))
 
-.PHONY: synth floorplan scan_swap pdn place clean_flow
+.PHONY: synth floorplan scan_swap pdn global_place stitch place cts clean_flow
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 scan_swap: $(FLOW_DIR)/scan.odb
 pdn: $(FLOW_DIR)/pdn.odb
+global_place: $(FLOW_DIR)/global_place.odb
+stitch: $(FLOW_DIR)/stitch.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/synth.v: $(RTL_FILES) $(FUNC_SDC) $(FLOW_SETTINGS) tools/synth.tcl
 	@mkdir -p $(FLOW_DIR)
@@ -35,8 +38,46 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_SETTINGS) flow/scan_swap.
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/scan.odb $(FLOW_SETTINGS) flow/pdn.tcl
 	$(call run_layout,flow/pdn.tcl) 2>&1 | tee $(FLOW_DIR)/pdn.log
 
-$(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def &: $(FLOW_DIR)/pdn.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/place.tcl
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/pdn.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/global_place.tcl
+	$(call run_layout,flow/global_place.tcl) 2>&1 | tee $(FLOW_DIR)/global_place.log
+
+$(FLOW_DIR)/stitch.odb $(FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/global_place.odb $(FLOW_SETTINGS) flow/scan_stitch.tcl
+	$(call run_layout,flow/scan_stitch.tcl) 2>&1 | tee $(FLOW_DIR)/stitch.log
+
+$(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def &: $(FLOW_DIR)/stitch.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/place.tcl
 	$(call run_layout,flow/place.tcl) 2>&1 | tee $(FLOW_DIR)/place.log
+
+$(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/place.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/cts.tcl
+	$(call run_layout,flow/cts.tcl) 2>&1 | tee $(FLOW_DIR)/cts.log
 
 clean_flow:
 	rm -rf $(FLOW_DIR)/synth.v $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/*.txt
+
+# Sign-off and own checks
+
+SIGNOFF_CONFIG := signoff/dpd.toml
+SIGNOFF_DIR := build/signoff
+PLACED_DEF := $(FLOW_DIR)/place.def
+
+.PHONY: bench mutants early check_floorplan check_floorplan_fault ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_DIR)/mutants
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
+
+check_floorplan: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep '^check_floorplan' | tee $(FLOW_DIR)/check_floorplan.txt
+
+# Turn one west bank to face away from its lane in a copy of the placed DEF, and expect the check to fail.
+check_floorplan_fault: $(PLACED_DEF)
+	scripts/make_bad_def.sh $(PLACED_DEF) $(FLOW_DIR)/bad_orient.def
+	if DEF=$(FLOW_DIR)/bad_orient.def openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep '^check_floorplan' ; then \
+	  echo "check_floorplan_fault: the check passed a bad floorplan" ; exit 1 ; \
+	else echo "check_floorplan_fault: the check failed the bad floorplan, as it must" ; fi
+
+ci: bench mutants place early check_floorplan check_floorplan_fault

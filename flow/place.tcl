@@ -3,7 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/pdn.odb
+read_db $build_dir/stitch.odb
 foreach lib [corner_libs SS] {
   read_liberty $lib
 }
@@ -16,8 +16,7 @@ set_dont_use [concat $dont_use_cells $slvt_cells]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
 
-# Global placement
-global_placement -timing_driven -routability_driven -density $place_density
+# Estimate wires of the global placement
 estimate_parasitics -placement
 
 # Buffer ports and repair

@@ -71,5 +71,61 @@ set max_route_layer M7
 set min_clock_layer M4
 set route_adjustment 0.25
 
+# Scan chains
+# Each clock branch is named by the instance that drives it, in the order in which the chains pass them.
+set scan_chain_count 16
+set scan_tree_order {
+  dclk_lane u_clock_reset/u_lane_gate/u_icg
+  dclk_cap  u_clock_reset/u_cap_gate/u_icg
+  dclk_free u_clock_reset/u_dclk_mux/u_ao
+  fclk_fit  u_clock_reset/u_fit_gate/u_icg
+  fclk_free u_clock_reset/u_fclk_mux/u_ao
+  oclk_fifo u_clock_reset/u_ocap_gate/u_icg
+  oclk_free u_clock_reset/u_oclk_mux/u_ao
+  hclk_regs u_clock_reset/u_hreg_gate/u_icg
+  hclk_free u_clock_reset/u_hclk_mux/u_ao
+}
+set scan_chain_starts {oclk_fifo}
+set scan_flop_masters {SDFH*}
+set sync_first_stage {*/meta$*}
+set scan_strip_width 6.0
+set lockup_latch DLLx1_ASAP7_75t_R
+set scan_enable_tile 12.0
+set scan_enable_leaf_fanout 40
+set scan_enable_columns 8
+set scan_enable_leaf BUFx4f_ASAP7_75t_R
+set scan_enable_column BUFx12f_ASAP7_75t_R
+
+# Clock tree
+set clock_corners {SS FF TT}
+set clock_wire_layer M5
+set clock_root_pitch 3.0
+set clock_root_flavour L
+set clock_trunk_buffer BUFx12f_ASAP7_75t_R
+set clock_trunk_stages 3
+set clock_trunk_inset 3.0
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size 24
+set clock_cluster_diameter 18
+set clock_pin_slew 50
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx16f_ASAP7_75t_R
+set clock_setup_margin 10
+set clock_hold_margin 15
+
 # Threads
 set thread_count 4
+
+# Routing, fill and ECO
+set timing_corners {SS TT FF}
+set hold_margin 5.0
+set fill_cells [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set rc_rules $platform_dir/rcx_patterns.rules
+set layer_map $platform_dir/KLayout/asap7.lyt
+set empty_gds_cells {fake.*}
+set signoff_parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : "$root/build/signoff/dpd/parasitics"}]
+
+# Hand-off views
+set views_dir $build_dir/views
+set view_corners {SS TT FF}
