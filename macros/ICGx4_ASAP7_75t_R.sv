@@ -1,0 +1,21 @@
+// Clock gate cell simulation model
+
+module ICGx4_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic open_latch;
+
+  // Latch the enable while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      open_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open_latch;
+
+endmodule

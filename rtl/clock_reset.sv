@@ -1,0 +1,173 @@
+// Clocks and resets
+
+module clock_reset (
+  input  logic dclk,
+  input  logic oclk,
+  input  logic hclk,
+  input  logic sclk,
+  input  logic scan_mode,
+  input  logic scan_en,
+  input  logic drst_n,
+  input  logic orst_n,
+  input  logic hresetn,
+  input  logic lane_clk_en,
+  input  logic cap_clk_en,
+  input  logic fit_clk_en,
+  input  logic ocap_clk_en,
+  input  logic hreg_clk_en,
+  output logic dclk_free,
+  output logic dclk_lane,
+  output logic dclk_cap,
+  output logic fclk_free,
+  output logic fclk_fit,
+  output logic oclk_free,
+  output logic oclk_fifo,
+  output logic hclk_free,
+  output logic hclk_regs,
+  output logic drst,
+  output logic frst,
+  output logic orst,
+  output logic hrst,
+  output logic fclk_phase,
+  output logic drst_hclk,
+  output logic orst_dclk
+);
+
+  // Root muxes
+  clk_mux u_dclk_mux (
+    .clk_a (dclk),
+    .clk_b (sclk),
+    .sel   (scan_mode),
+    .clk   (dclk_free)
+  );
+
+  clk_mux u_oclk_mux (
+    .clk_a (oclk),
+    .clk_b (sclk),
+    .sel   (scan_mode),
+    .clk   (oclk_free)
+  );
+
+  clk_mux u_hclk_mux (
+    .clk_a (hclk),
+    .clk_b (sclk),
+    .sel   (scan_mode),
+    .clk   (hclk_free)
+  );
+
+  // Divide dclk by two
+  // The divider uses a blocking assignment, so that in simulation fclk rises in the same
+  // step as dclk and fclk registers take dclk registers before these update. The phase flop
+  // repeats the divider state as data, because the divider output is a clock root.
+  logic fclk_div;
+
+  /* verilator lint_off BLKSEQ */
+  always_ff @(posedge dclk_free) begin
+    if (drst) begin
+      fclk_div = 1'b0;
+    end else begin
+      fclk_div = ~fclk_div;
+    end
+  end
+  /* verilator lint_on BLKSEQ */
+
+  always_ff @(posedge dclk_free) begin
+    if (drst) begin
+      fclk_phase <= 1'b1;
+    end else begin
+      fclk_phase <= ~fclk_phase;
+    end
+  end
+
+  clk_mux u_fclk_mux (
+    .clk_a (fclk_div),
+    .clk_b (sclk),
+    .sel   (scan_mode),
+    .clk   (fclk_free)
+  );
+
+  // Reset synchronizers
+  rst_sync u_drst_sync (
+    .clk       (dclk_free),
+    .rst_n     (drst_n),
+    .scan_mode (scan_mode),
+    .rst       (drst)
+  );
+
+  // fclk stands still while drst is asserted, so frst is asserted by the pin and released
+  // only after two edges of the restarted fclk.
+  rst_sync u_frst_sync (
+    .clk       (fclk_free),
+    .rst_n     (drst_n),
+    .scan_mode (scan_mode),
+    .rst       (frst)
+  );
+
+  rst_sync u_orst_sync (
+    .clk       (oclk_free),
+    .rst_n     (orst_n),
+    .scan_mode (scan_mode),
+    .rst       (orst)
+  );
+
+  rst_sync u_hrst_sync (
+    .clk       (hclk_free),
+    .rst_n     (hresetn),
+    .scan_mode (scan_mode),
+    .rst       (hrst)
+  );
+
+  // Carry reset levels across
+  // These synchronizers have no reset of their own, so that each keeps showing the other
+  // domain's state while its own domain is in reset.
+  sync_bit u_drst_to_hclk (
+    .clk (hclk_free),
+    .rst (1'b0),
+    .d   (drst),
+    .q   (drst_hclk)
+  );
+
+  sync_bit u_orst_to_dclk (
+    .clk (dclk_free),
+    .rst (1'b0),
+    .d   (orst),
+    .q   (orst_dclk)
+  );
+
+  // Root clock gates
+  clk_gate u_lane_gate (
+    .clk     (dclk_free),
+    .en      (lane_clk_en),
+    .test_en (scan_en),
+    .gclk    (dclk_lane)
+  );
+
+  clk_gate u_cap_gate (
+    .clk     (dclk_free),
+    .en      (cap_clk_en),
+    .test_en (scan_en),
+    .gclk    (dclk_cap)
+  );
+
+  clk_gate u_fit_gate (
+    .clk     (fclk_free),
+    .en      (fit_clk_en),
+    .test_en (scan_en),
+    .gclk    (fclk_fit)
+  );
+
+  clk_gate u_ocap_gate (
+    .clk     (oclk_free),
+    .en      (ocap_clk_en),
+    .test_en (scan_en),
+    .gclk    (oclk_fifo)
+  );
+
+  clk_gate u_hreg_gate (
+    .clk     (hclk_free),
+    .en      (hreg_clk_en),
+    .test_en (scan_en),
+    .gclk    (hclk_regs)
+  );
+
+endmodule
