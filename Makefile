@@ -50,6 +50,8 @@ $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def &: $(FLOW_DIR)/stitch.odb $(FUNC_SDC
 $(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/place.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/cts.tcl
 	$(call run_layout,flow/cts.tcl) 2>&1 | tee $(FLOW_DIR)/cts.log
 
+include flow/backend.mk
+
 clean_flow:
 	rm -rf $(FLOW_DIR)/synth.v $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.log $(FLOW_DIR)/*.txt
 

@@ -122,7 +122,7 @@ set timing_corners {SS TT FF}
 set hold_margin 5.0
 set fill_cells [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 set rc_rules $platform_dir/rcx_patterns.rules
-set layer_map $platform_dir/KLayout/asap7.lyt
+set klayout_tech $platform_dir/KLayout/asap7.lyt
 set empty_gds_cells {fake.*}
 set signoff_parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : "$root/build/signoff/dpd/parasitics"}]
 

@@ -1,0 +1,140 @@
+# Timing ECO
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/util.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/route.odb
+read_timing $timing_corners
+define_timing_scenes $timing_corners
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Read the parasitics
+# Extract the routed database first, then take each corner's sign-off extraction where it is newer than
+# the database. Nets that sign-off has not seen, such as those of an earlier round's buffers, keep the
+# flow's own values.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/eco_input.spef
+read_spef $build_dir/eco_input.spef
+foreach corner $timing_corners {
+  set spef $signoff_parasitics/$corner.spef
+  if {[file exists $spef] && [file mtime $spef] > [file mtime $build_dir/route.odb]} {
+    puts "eco: $corner parasitics from $spef"
+    read_corner_spef $corner $spef
+  }
+}
+
+# Find what is left to fix
+report_scene_slack eco_input $timing_corners
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+  $setup_slack $hold_slack $slew_violations $capacitance_violations]
+
+# Keep the routed database when nothing fails
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $capacitance_violations == 0} {
+  puts "eco: nothing to fix, the routed database is kept"
+  write_db $build_dir/eco.odb
+  exit
+}
+
+# Record cells and connections
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+# Repair on the extracted wires
+global_route -start_incremental
+if {$slew_violations > 0 || $capacitance_violations > 0} {
+  repair_design
+}
+if {$setup_slack < 0} {
+  repair_timing -setup
+}
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# Legalize new and resized cells only
+# Lock every cell that the repair left alone, so that legalization moves no routed neighbour.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] &&
+      [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Destroy the wires of changed nets
+# A net whose pins changed, or whose cells were resized or moved, is routed again from the start.
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $placed [$inst getName]] || [dict get $placed [$inst getName]] ne $now} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    lappend touched $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco: [llength $touched] nets to route again"
+if {[llength $touched] == 0} {
+  puts "eco: the repair changed nothing, the routed database is kept"
+  write_db $build_dir/eco.odb
+  exit
+}
+
+# Route the changed nets
+file delete -force $build_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+lassign [read_congestion $build_dir/eco_congestion.rpt] edges tracks worst
+puts "eco: $tracks tracks over capacity on $edges gcell edges"
+file delete -force $build_dir/eco_drc.rpt
+detailed_route -output_drc $build_dir/eco_drc.rpt \
+  -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+set violations [count_route_violations $build_dir/eco_drc.rpt]
+set antenna_nets [check_antennas -report_file $build_dir/eco_antenna.rpt]
+puts "eco: $violations router violations, $antenna_nets antenna nets"
+
+# Save before extraction, which drops the router's patches
+write_db $build_dir/eco.odb
+
+# Report timing on extracted wires
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/eco.spef
+read_spef $build_dir/eco.spef
+report_scene_slack eco $timing_corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco_electrical.txt

@@ -1,0 +1,93 @@
+# Routing
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/util.tcl
+set_thread_count $thread_count
+
+read_db $build_dir/cts.odb
+read_timing $timing_corners
+define_timing_scenes $timing_corners
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Rename nets that share an instance's name
+# A SPEF reader takes an inner node of such a net (NAME:12) for a pin of the instance, and the net then
+# loses its parasitics at sign-off.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set new_name ${name}_net
+  set suffix 1
+  while {[$block findNet $new_name] ne "NULL"} {
+    set new_name ${name}_net$suffix
+    incr suffix
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "route: $renamed nets renamed apart from their instances"
+
+# Global route
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+file delete -force $build_dir/route_congestion.rpt
+global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
+
+# Judge the overflow
+# The router goes on while the tracks over the adjusted capacity are still free, so the report decides.
+# Stop on any overflow, because a congested floorplan is not mended by detailed routing.
+lassign [read_congestion $build_dir/route_congestion.rpt] edges tracks worst
+if {$edges > 0} {
+  foreach edge $worst {
+    puts "route: [lindex $edge 1]"
+  }
+  error "route: global route overflows by $tracks tracks on $edges reported gcell edges, see route_congestion.rpt"
+}
+puts "route: global route ends without overflow"
+estimate_parasitics -global_routing
+report_scene_slack global_route $timing_corners
+
+# Repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+file delete -force $build_dir/route_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+
+# Report the overflow after repair
+# Repair buffers can leave a track or two over the adjusted capacity, which detailed routing absorbs.
+lassign [read_congestion $build_dir/route_congestion_repair.rpt] edges tracks worst
+puts "route: after repair, $tracks tracks over capacity on $edges gcell edges"
+estimate_parasitics -global_routing
+report_scene_slack repair $timing_corners
+
+# Check antennas on global routes
+set antenna_nets [check_antennas -report_file $build_dir/route_antenna_global.rpt]
+puts "route: $antenna_nets nets over the antenna ratio on global routes"
+
+# Detailed route
+file delete -force $build_dir/route_drc.rpt
+detailed_route -output_drc $build_dir/route_drc.rpt \
+  -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+set violations [count_route_violations $build_dir/route_drc.rpt]
+set antenna_nets [check_antennas -report_file $build_dir/route_antenna.rpt]
+puts "route: $violations router violations, $antenna_nets antenna nets"
+
+# Save before extraction, which drops the router's patches
+write_db $build_dir/route.odb
+write_def $build_dir/route.def
+
+# Report timing on extracted wires
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+report_scene_slack route $timing_corners
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > $build_dir/route_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/route_electrical.txt
+report_design_area
