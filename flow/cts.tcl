@@ -118,7 +118,7 @@ for {set stage 0} {$stage < $clock_trunk_stages} {incr stage} {
   $buffer setLocation [expr {round($pin_x - $inset + $span_x * $share)}] [expr {round($pin_y + $span_y * $share)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block dclk_trunk_$stage]
+  set net [odb::dbNet_create $block dclk_trunk_${stage}_net]
   [$buffer findITerm Y] connect $net
   lappend trunk $buffer
 }
@@ -246,7 +246,7 @@ foreach entry $macro_pins {
   set buffer [odb::dbInst_create $block $macro_buffer_master $name]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net

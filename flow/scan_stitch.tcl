@@ -209,7 +209,7 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$latch findITerm Q] connect $net
       lappend lines "$k $position latch [lindex $previous 0] $inverted $name"
       incr position
@@ -301,7 +301,7 @@ foreach key [lsort [dict keys $loads]] {
     set leaf [odb::dbInst_create $block $leaf_master scan_enable_leaf_$leaves]
     $leaf setLocation $x $y
     $leaf setPlacementStatus PLACED
-    set leaf_net [odb::dbNet_create $block scan_enable_leaf_$leaves]
+    set leaf_net [odb::dbNet_create $block scan_enable_leaf_${leaves}_net]
     [$leaf findITerm Y] connect $leaf_net
     foreach iterm $group {
       $iterm connect $leaf_net
@@ -321,7 +321,7 @@ dict for {column column_leaves} $columns {
   set buffer [odb::dbInst_create $block $column_master scan_enable_column_$column]
   $buffer setLocation [expr {$sum_x / [llength $column_leaves]}] [expr {$sum_y / [llength $column_leaves]}]
   $buffer setPlacementStatus PLACED
-  set column_net [odb::dbNet_create $block scan_enable_column_$column]
+  set column_net [odb::dbNet_create $block scan_enable_column_${column}_net]
   [$buffer findITerm Y] connect $column_net
   [$buffer findITerm A] connect $enable_net
   foreach leaf $column_leaves {
