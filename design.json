@@ -70,6 +70,11 @@
       "model/dpd_model_pkg.sv",
       "macros/fakeram7_256x32.sv",
       "macros/fakeregfile_128x64.sv",
+      "macros/AO22x2_ASAP7_75t_R.sv",
+      "macros/DFFASRHQNx1_ASAP7_75t_R.sv",
+      "macros/ICGx4_ASAP7_75t_R.sv",
+      "macros/INVx1_ASAP7_75t_R.sv",
+      "tb/dpd_tb_if.sv",
       "tb/dpd_tb.sv"
     ],
     "inc": [],
