@@ -53,6 +53,16 @@ set dac_ports [get_ports {dac_data[*] dac_valid}]
 set_output_delay {*}$dclk_mean -max 270 $dac_ports
 set_output_delay {*}$dclk_mean -min -40 $dac_ports
 
+# Scan ports (north) in functional mode
+# Give the tester ports the waveform budgets on dclk. The case values above keep them out of every
+# functional path, and shift mode times them against sclk with the tester's own budgets.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$dclk_mean -max 340 $scan_inputs
+set_input_delay {*}$dclk_mean -min 60 $scan_inputs
+set_output_delay {*}$dclk_mean -max 270 $scan_outputs
+set_output_delay {*}$dclk_mean -min -40 $scan_outputs
+
 # Observation ADC (south, oclk)
 # Time the ADC word against the oclk pin, because the ADC forwards oclk beside its data.
 set adc_ports [get_ports {adc_data[*] adc_valid}]

@@ -7,15 +7,19 @@ module ICGx4_ASAP7_75t_R (
   input  logic CLK
 );
 
-  logic open_latch;
+  logic open_state;
 
-  // Latch the enable while the clock is low
-  always_latch begin
+  // Follow the clock in one process
+  // The cell's latch is open while the clock is low, so the enable is taken as the clock falls. The
+  // gated clock is set with blocking assignments in the same process as the clock edge, so that the
+  // registers behind the gate see their edge before any register of the free clock has updated, as in
+  // the cell. A continuous assignment from a separately updated state let the simulator order the
+  // gated edge after those updates.
+  always @(CLK) begin
     if (!CLK) begin
-      open_latch = ENA | SE;
+      open_state = ENA | SE;
     end
+    GCLK = CLK & open_state;
   end
-
-  assign GCLK = CLK & open_latch;
 
 endmodule
