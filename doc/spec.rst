@@ -267,6 +267,9 @@ Solve. For each node, with ``mu`` the active ``MU``, ``F`` the active ``ENERGY_F
 2 accounts for the four nodes that share each sample: a sample at the centre of a cell
 weighs every corner by 1/4, so a full step on each node would correct four times the
 error. The step replaces the node's accumulator word (bits 15:0, sign-extended).
+One divider serves every node, so solve takes 46 fclk cycles for each divided
+node and 2 for each node below the floor, plus 4: at most 23,556 fclk cycles
+(32 us).
 
 Apply. Apply waits for ``wave_hold``. For each bank word ``(r, c)`` it reads the old word
 from lane 0's bank and writes

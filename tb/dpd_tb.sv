@@ -1097,14 +1097,16 @@ module dpd_tb;
       wait_status(FIT_ACCUM, 1'b0, pairs + 400, "the block to fill");
       hold_on();
       if (probe_apply) begin
-        wait_status(TBL_MID_UPDATE, 1'b1, 400, "TBL_MID_UPDATE");
+        // Solve takes up to 23,556 fclk cycles, about 12,800 hclk cycles
+        wait_status(TBL_MID_UPDATE, 1'b1, 14000, "TBL_MID_UPDATE");
         table_write(1, 200, 32'h1234_5678, result);
         if (result != AHB_ERROR) fail($sformatf("table write during apply ended %s", result_name(result)));
         table_read(0, 17, data, result);
         if (result != AHB_ERROR) fail($sformatf("table read during apply ended %s", result_name(result)));
         note("table accesses during apply ended with ERROR");
       end
-      wait_blocks(blocks_before + 1, 2000);
+      // Solve and apply together take up to about 16,000 hclk cycles under hold
+      wait_blocks(blocks_before + 1, 6000);
       read_status(value);
       if (value[TBL_MID_UPDATE]) fail("TBL_MID_UPDATE still set after the block was applied");
       expect_register(EVENTS_ADDRESS, 32'h4, 32'h4, "BLOCK_DONE");
