@@ -20,3 +20,6 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 
 # Equivalence: job file
 prove_equal = $(EQCHECK) --config $(1)
+
+# Simulation of a netlist with the kit's cell models: file list, top module, seed
+simulate_netlist = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed $(3)
