@@ -83,3 +83,5 @@ check_floorplan_fault: $(PLACED_DEF)
 	else echo "check_floorplan_fault: the check failed the bad floorplan, as it must" ; fi
 
 ci: bench mutants place early check_floorplan check_floorplan_fault
+
+include scripts/checks.mk

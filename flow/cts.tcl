@@ -348,6 +348,11 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Keep the scan enable tree as stitched
+# Timing repair once rebuffered it with an odd number of inverters, which turned the enable of some flops
+# around; its nets are held here, since the stitching stage builds and sizes that tree itself.
+set_dont_touch [get_nets $scan_enable_nets]
+
 # Repair setup, then hold
 repair_timing -setup -setup_margin $clock_setup_margin
 set before_hold {}

@@ -57,6 +57,11 @@ foreach net [$block getNets] {
   }
 }
 
+# Keep the scan enable tree as stitched
+# Timing repair once rebuffered it with an odd number of inverters, which turned the enable of some flops
+# around; its nets are held here, since the stitching stage builds and sizes that tree itself.
+set_dont_touch [get_nets $scan_enable_nets]
+
 # Repair on the extracted wires
 global_route -start_incremental
 if {$slew_violations > 0 || $capacitance_violations > 0} {

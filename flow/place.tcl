@@ -19,13 +19,14 @@ set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adj
 # Estimate wires of the global placement
 estimate_parasitics -placement
 
+# Keep the scan enable tree as stitched
+# Timing repair once rebuffered it with an odd number of inverters, which turned the enable of some flops
+# around; its nets are held here, since the stitching stage builds and sizes that tree itself.
+set_dont_touch [get_nets $scan_enable_nets]
+
 # Buffer ports and repair
-# Lift the case value on scan_en while buffering, because repair leaves a constant net alone and this one
-# reaches every scan flop and clock gate, then set it again for timing.
-unset_case_analysis [get_ports scan_en]
 buffer_ports
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 
 # Legalize
 detailed_placement

@@ -51,6 +51,11 @@ puts "route: global route ends without overflow"
 estimate_parasitics -global_routing
 report_scene_slack global_route $timing_corners
 
+# Keep the scan enable tree as stitched
+# Timing repair once rebuffered it with an odd number of inverters, which turned the enable of some flops
+# around; its nets are held here, since the stitching stage builds and sizes that tree itself.
+set_dont_touch [get_nets $scan_enable_nets]
+
 # Repair on global routes
 global_route -start_incremental
 repair_design

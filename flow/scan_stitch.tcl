@@ -179,6 +179,8 @@ foreach run $runs {
 # SDFH has only QN, so every flop inverts the shifted bit. The lockup latch is transparent while its clock is low,
 # so it holds the source flop's bit through the high phase and the next tree can clock it in late.
 set latch_master [$db findMaster $lockup_latch]
+set scan_out_gate_master [$db findMaster $scan_out_gate]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 set record [open $build_dir/scan_chains.txt w]
 puts $record "# chain position kind branch inverted instance"
 set latches 0
@@ -234,7 +236,18 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
   set buffer_input [[$driver getInst] findITerm A]
   set tie_net [$buffer_input getNet]
   $buffer_input disconnect
-  $buffer_input connect $net
+
+  # Gate scan_out with scan_mode
+  # The chain's last flop has no reset, so without the gate scan_out would be unknown after a functional
+  # reset; the gate holds it low outside scan, as the RTL's tie does.
+  set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$k]
+  $gate setLocation {*}[[$driver getInst] getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_mode_net
+  set gated_net [odb::dbNet_create $block scan_out_gate_${k}_net]
+  [$gate findITerm Y] connect $gated_net
+  $buffer_input connect $gated_net
   if {[llength [$tie_net getITerms]] == 1} {
     odb::dbInst_destroy [[$tie_net getFirstOutput] getInst]
     odb::dbNet_destroy $tie_net

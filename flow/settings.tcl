@@ -90,6 +90,8 @@ set scan_flop_masters {SDFH*}
 set sync_first_stage {*/meta$*}
 set scan_strip_width 6.0
 set lockup_latch DLLx1_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_enable_nets {scan_en scan_enable_*}
 set scan_enable_tile 12.0
 set scan_enable_leaf_fanout 40
 set scan_enable_columns 8

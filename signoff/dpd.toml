@@ -116,3 +116,9 @@ scheme = "static"
 from = ["u_cfg.adc_pick"]
 to = ["u_capture.u_fifo.*"]
 reason = "the sample pick changes only by commit, and a change restarts the refill, so no pair uses a word written around it"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "tester inputs: scan_en is held low in functional mode, so no flop takes them"

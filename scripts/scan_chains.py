@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+# Scan chain list and shift results
+
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_report import Report
+
+HEADER = re.compile(r"^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] flops (\d+) latches (\d+) inverted ([01])$")
+ENTRY = re.compile(r"^(\d+) (\d+) (flop|latch) (\S+) ([01]) (\S+)$")
+CELL = re.compile(r"^\s*((SDF[HL]|DLL)\w*_ASAP7_75t_\w+)\s+\\?(\S+)\s*\(")
+SCAN_IN = re.compile(r"^\s*input\s*\[(\d+):0\]\s*scan_in\s*;")
+
+
+def read_chains(report, path):
+    chains = {}
+    current = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = HEADER.match(line)
+        if match:
+            chain, scan_in, scan_out, flops, latches, inverted = (int(value) for value in match.groups())
+            if scan_in != chain or scan_out != chain or chain in chains:
+                report.judge("format", False, f"line {number}: chain {chain} on scan_in[{scan_in}], scan_out[{scan_out}]")
+            current = {"flops": flops, "latches": latches, "inverted": inverted, "entries": []}
+            chains[chain] = current
+            continue
+        match = ENTRY.match(line)
+        if match and current is not None and int(match.group(1)) in chains:
+            chain, position, kind, branch, inverted, name = match.groups()
+            chains[int(chain)]["entries"].append((int(position), kind, branch, int(inverted), name))
+            continue
+        report.judge("format", False, f"line {number} not understood: {line[:80]}")
+    return chains
+
+
+def read_netlist(path):
+    scan_flops = set()
+    latches = set()
+    width = None
+    with open(path) as netlist:
+        for line in netlist:
+            match = CELL.match(line)
+            if match:
+                (latches if match.group(2) == "DLL" else scan_flops).add(match.group(3))
+                continue
+            match = SCAN_IN.match(line)
+            if match:
+                width = int(match.group(1)) + 1
+    return scan_flops, latches, width
+
+
+def prepare(chain_file, netlist, package):
+    report = Report("scan_shift")
+    report.require("chain_list", chain_file)
+    report.require("netlist", netlist)
+    report.say(f"reading {chain_file} and {netlist}")
+    chains = read_chains(report, chain_file)
+    scan_flops, latches, width = read_netlist(netlist)
+    report.say(f"{len(chains)} chains listed, {len(scan_flops)} scan flops and {len(latches)} latches in the netlist")
+
+    # Check each chain's own record
+    listed = {}
+    for chain in sorted(chains):
+        record = chains[chain]
+        entries = record["entries"]
+        positions = [entry[0] for entry in entries]
+        flops = [entry for entry in entries if entry[1] == "flop"]
+        parity = 0
+        steps_ok = True
+        for position, kind, branch, inverted, name in entries:
+            if inverted != parity:
+                steps_ok = False
+            if kind == "flop":
+                parity ^= 1
+                listed.setdefault(name, []).append(chain)
+                if name not in scan_flops:
+                    report.judge(f"chain/{chain}", False, f"{name} is not a scan flop of the netlist")
+            elif name not in latches:
+                report.judge(f"chain/{chain}", False, f"lockup latch {name} is not in the netlist")
+        consistent = (positions == list(range(len(entries))) and len(flops) == record["flops"]
+                      and len(entries) - len(flops) == record["latches"] and parity == record["inverted"]
+                      and steps_ok and len(flops) > 0)
+        report.judge(f"record/{chain}", consistent,
+                     f"{record['flops']} flops, {record['latches']} lockup latch{'' if record['latches'] == 1 else 'es'}, scan_out "
+                     f"{'inverted' if record['inverted'] else 'true'}")
+
+    # Check that the chains cover the netlist
+    report.judge("chains", width is not None and sorted(chains) == list(range(width)),
+                 f"{len(chains)} chains for {width} scan_in ports")
+    twice = [name for name, where in listed.items() if len(where) > 1]
+    missing = sorted(scan_flops - set(listed))
+    report.judge("coverage", not twice and not missing,
+                 f"{len(listed)} of {len(scan_flops)} scan flops on a chain, {len(missing)} on none"
+                 f"{' (' + ', '.join(missing[:5]) + ')' if missing else ''}, {len(twice)} on two")
+
+    # Write the lengths and parities for the testbench
+    count = width or 0
+    lengths = [chains[k]["flops"] if k in chains else 0 for k in range(count)]
+    inverted = [chains[k]["inverted"] if k in chains else 0 for k in range(count)]
+    Path(package).parent.mkdir(parents=True, exist_ok=True)
+    Path(package).write_text(
+        "package scan_chains_pkg;\n"
+        f"  localparam int CHAINS = {count};\n"
+        f"  localparam int LENGTH [{count}] = '{{{', '.join(str(value) for value in lengths)}}};\n"
+        f"  localparam bit INVERTED [{count}] = '{{{', '.join(str(value) for value in inverted)}}};\n"
+        "endpackage\n")
+    report.say(f"wrote {package}")
+    report.finish()
+
+
+def judge(log, chain_file):
+    report = Report("scan_shift")
+    report.require("simulation_log", log)
+    chains = read_chains(report, chain_file)
+    results = {}
+    finished = False
+    for line in Path(log).read_text().splitlines():
+        match = re.match(r"^scan_shift_tb: chain (\d+) length (\d+) shifted (\d+) compared (\d+) mismatches (\d+)"
+                         r"(?: first at cycle (\d+))?", line)
+        if match:
+            results[int(match.group(1))] = match.groups()
+        elif line.startswith("scan_shift_tb: done"):
+            finished = True
+    report.judge("simulation", finished, "the shift simulation ran to its end" if finished
+                 else "the shift simulation did not finish")
+    for chain in sorted(chains):
+        if chain not in results:
+            report.judge(f"chain/{chain}", False, "no result from the simulation")
+            continue
+        _, length, shifted, compared, mismatches, first = results[chain]
+        parity = "inverted" if chains[chain]["inverted"] else "true"
+        text = (f"{length} flops, {compared} of {shifted} bits out after {length} cycles, {parity}, "
+                f"{mismatches} wrong" + (f" (first at cycle {first})" if first else ""))
+        report.judge(f"chain/{chain}", int(mismatches) == 0 and int(compared) > 0, text)
+    report.finish()
+
+
+def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "prepare":
+        prepare(*sys.argv[2:])
+    elif len(sys.argv) == 4 and sys.argv[1] == "judge":
+        judge(*sys.argv[2:])
+    print("usage: scan_chains.py prepare CHAINS NETLIST PACKAGE | judge LOG CHAINS", file=sys.stderr)
+    return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
