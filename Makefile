@@ -84,4 +84,9 @@ check_floorplan_fault: $(PLACED_DEF)
 
 ci: bench mutants place early check_floorplan check_floorplan_fault
 
+# Whole sign-off: the layout to GDS and views, the sign-off command, then the own checks
+.PHONY: signoff
+signoff: gds views picture
+	signoff run $(SIGNOFF_CONFIG) ; status=$$? ; $(MAKE) own_checks check_floorplan || status=1 ; exit $$status
+
 include scripts/checks.mk

@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is the worst at the slow corner
+(setup) and the fast corner (hold) in picoseconds, from the flow's own timing unless the stage
+says sign-off. Overflow is global-route overflow, DRC the router's violations, area the
+standard-cell area with fill left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis and placement
+     - 57c57fe
+     - placement
+     - 0
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 13,735
+     - :doc:`first_synthesis`
+   * - first full pass
+     - 49b4119
+     - GDS
+     - +11.8 (sign-off)
+     - 0
+     - +0.9 (sign-off, shift FF)
+     - 0
+     - 0
+     - 7,259
+     - :doc:`first_full_pass`
