@@ -346,6 +346,9 @@ A reset of one domain alone leaves every handshake idle on both sides:
   and commit again before enabling correction.
 - An oclk reset makes capture realign when it ends. Pairs are not used until the next
   commit.
+- A COMMIT, SNAP write or table access that starts after the dclk domain has left reset is
+  served normally. Because hclk sees the dclk reset through a synchronizer, such a transfer
+  may wait up to three hclk cycles before it starts.
 - An hclk reset drops any request in flight; a commit or table write already taken by
   the dclk side completes whole, and its answer is discarded. The first AHB transfer
   after the reset is served normally, waiting if needed until the dclk side is idle.

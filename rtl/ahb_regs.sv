@@ -188,18 +188,18 @@ module ahb_regs #(
 
   // Trail the dclk reset
   // Aborts use the reset one cycle late, so that an acknowledge raised before drst always
-  // arrives first. Events stay masked for three more cycles, because the fitter resets its
-  // toggle only when fclk restarts after drst.
+  // arrives first. The fitter's events and status stay masked for three more cycles, because
+  // the fitter resets its toggle and its state only when fclk restarts after drst.
   logic [2:0] drst_trail;
   logic       drst_late;
-  logic       event_mask;
+  logic       drst_mask;
 
   always_ff @(posedge hclk) begin
     drst_trail <= {drst_trail[1:0], drst_seen};
   end
 
   assign drst_late = drst_trail[0];
-  assign event_mask = drst_seen | (|drst_trail);
+  assign drst_mask = drst_seen | (|drst_trail);
 
   // Detect toggles
   // Each toggle is compared one cycle behind its synchronizer, so that a toggle flipped by
@@ -214,8 +214,8 @@ module ahb_regs #(
     block_trail <= {block_trail[0], block_seen};
   end
 
-  assign realign_event = (realign_trail[0] ^ realign_trail[1]) & ~event_mask;
-  assign block_event = (block_trail[0] ^ block_trail[1]) & ~event_mask;
+  assign realign_event = (realign_trail[0] ^ realign_trail[1]) & ~drst_mask;
+  assign block_event = (block_trail[0] ^ block_trail[1]) & ~drst_mask;
 
   // Decode the address phase
   logic       take;
@@ -286,6 +286,7 @@ module ahb_regs #(
   logic        resp_q;
   logic [31:0] rdata_q;
   logic [31:0] read_word;
+  logic [1:0]  reset_wait;
 
   assign launch = (state == Start) & ~drst_late & op_idle;
 
@@ -314,6 +315,7 @@ module ahb_regs #(
             end else if (waited) begin
               state <= Start;
               ready_q <= 1'b0;
+              reset_wait <= 2'd0;
             end else if (hwrite) begin
               data_write <= 1'b1;
             end else begin
@@ -321,10 +323,15 @@ module ahb_regs #(
             end
           end
         end
+        // Wait out the synchronizer before refusing for a dclk reset, because drst_late
+        // still shows a reset that ended up to three cycles ago. After three more cycles it
+        // shows drst as it was one cycle into the data phase.
         Start: begin
-          if (drst_late) begin
+          if (drst_late && reset_wait == 2'd3) begin
             state <= Error;
             resp_q <= 1'b1;
+          end else if (drst_late) begin
+            reset_wait <= reset_wait + 2'd1;
           end else if (op_idle) begin
             state <= Request;
             commit_req <= (op == OpCommit);
@@ -464,8 +471,8 @@ module ahb_regs #(
   end
 
   // Select the read data
-  // The fitter's status is masked during a dclk reset, because fclk stands still then and
-  // the fitter keeps its old state until fclk restarts.
+  // The fitter's status is masked during a dclk reset and just after it, because fclk stands
+  // still then and the fitter keeps its old state until fclk restarts.
   logic [6:0]  status;
   logic [31:0] stored_word;
   logic [31:0] written_word;
@@ -475,9 +482,9 @@ module ahb_regs #(
   assign status[1] = orst_seen;
   assign status[2] = cap_run_seen;
   assign status[3] = cap_stale_seen;
-  assign status[4] = mid_update_seen & ~drst_seen;
-  assign status[5] = fit_busy_seen & ~drst_seen;
-  assign status[6] = fit_accum_seen & ~drst_seen;
+  assign status[4] = mid_update_seen & ~drst_mask;
+  assign status[5] = fit_busy_seen & ~drst_mask;
+  assign status[6] = fit_accum_seen & ~drst_mask;
 
   always_comb begin
     case (index)
