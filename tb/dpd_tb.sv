@@ -91,8 +91,9 @@ module dpd_tb;
     localparam longint HCLK_HALF_PS = 1250;
     localparam longint HCLK_START_PS = 1414;
     localparam longint ADC_LAG = 64;
-    localparam int HISTORY = 262144;
-    localparam int SLOTS = 16384;
+    // Keep more history than a block, its solve (up to 32 us) and its apply take together
+    localparam int HISTORY = 1048576;
+    localparam int SLOTS = 65536;
 
     // Run state
     string test_name = "workload";
@@ -1016,6 +1017,10 @@ module dpd_tb;
       count = 0;
       total = 0.0;
       slot = first_slot;
+      if (oclk_slot - first_slot >= SLOTS ||
+          emitted_high - slot_first[int'(first_slot % SLOTS)] >= HISTORY) begin
+        fail("the bench's history no longer holds the block's first samples");
+      end
       while (count < pairs) begin
         if (slot >= oclk_slot) fail($sformatf("block ended after %0d of %0d pairs seen by the bench", count,
                                               pairs));
