@@ -18,8 +18,19 @@ export CTS_ARGS ?= -max_skew 40 -no_gate_clones
 # Simulation: file list, top module, seed
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 
-# Equivalence: job file
-prove_equal = $(EQCHECK) --config $(1)
+# Equivalence: job file, run in its own folder
+# The checker refuses a path through a symbolic link, and the build folder is one, so the job runs from the
+# real path of its folder.
+prove_equal = (cd "$$(realpath $(dir $(1)))" && $(EQCHECK) --config $(notdir $(1)))
+
+# Synthesis with inner stages for the checker: stage folder, netlist, report folder, sources
+synthesize_stages = $(GATESYN) tools/synth_stages.tcl $(1) $(2) $(3) $(4)
+
+# Reference for the checker: reference file, libraries, sources
+equiv_reference = $(GATESYN) ref --top dpd $(addprefix --lib ,$(2)) --findings $(1).findings -o $(1) $(3)
+
+# Job file for the checker: job file, then reference, netlist and stage folder as seen from the job's folder
+equiv_job = tclsh tools/equiv_job.tcl $(1) $(2) $(3) $(4)
 
 # Simulation of a netlist with the kit's cell models: file list, top module, seed
 simulate_netlist = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed $(3)
