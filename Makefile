@@ -90,3 +90,4 @@ signoff: gds views picture
 	signoff run $(SIGNOFF_CONFIG) ; status=$$? ; $(MAKE) own_checks check_floorplan || status=1 ; exit $$status
 
 include scripts/checks.mk
+include tools/equiv.mk

@@ -63,10 +63,11 @@ set_input_delay {*}$dclk_mean -min 60 $scan_inputs
 set_output_delay {*}$dclk_mean -max 270 $scan_outputs
 set_output_delay {*}$dclk_mean -min -40 $scan_outputs
 
-# Drop the scan ports' paths in this mode. scan_en is held low, so no scan flop takes its scan input, and
-# scan_mode holds every scan_out low through its gate; shift mode times these paths.
-set_false_path -from $scan_inputs
-set_false_path -to $scan_outputs
+# Bound the scan inputs' paths in this mode to the tester's shift budget and drop their hold checks.
+# scan_en is held low, so no scan flop takes its scan input here, and each chain may start on any clock
+# tree; shift mode times these paths against sclk.
+set_max_delay 2000 -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
 
 # Observation ADC (south, oclk)
 # Time the ADC word against the oclk pin, because the ADC forwards oclk beside its data.

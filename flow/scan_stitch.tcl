@@ -27,7 +27,7 @@ proc output_net {inst} {
 }
 
 proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 # Trace a clock net back to the instance that drives its branch

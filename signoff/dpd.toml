@@ -41,8 +41,8 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 [[allow]]
 what = "unread_input"
-names = ["hburst*", "hprot*"]
-reason = "AHB-Lite burst and protection inputs carry nothing that this slave uses; bursts are served as single transfers"
+names = ["hburst*", "hprot*", "htrans[0]"]
+reason = "AHB-Lite burst and protection inputs carry nothing that this slave uses, and htrans[1] alone tells a transfer; bursts are served as single transfers"
 
 # Clock-domain crossings
 [[crossing]]
@@ -117,8 +117,19 @@ from = ["u_cfg.adc_pick"]
 to = ["u_capture.u_fifo.*"]
 reason = "the sample pick changes only by commit, and a change restarts the refill, so no pair uses a word written around it"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func"]
-reason = "tester inputs: scan_en is held low in functional mode, so no flop takes them"
+# Kit cell models stand for cells; they hold no logic of the design's own to mutate
+[[mutants.keep]]
+module = "ICGx4_ASAP7_75t_R"
+reason = "simulation model of the kit's clock gate cell"
+
+[[mutants.keep]]
+module = "DFFASRHQNx1_ASAP7_75t_R"
+reason = "simulation model of the kit's flip-flop with asynchronous set and reset"
+
+[[mutants.keep]]
+module = "AO22x2_ASAP7_75t_R"
+reason = "simulation model of the kit's AND-OR cell in the clock muxes"
+
+[[mutants.keep]]
+module = "INVx1_ASAP7_75t_R"
+reason = "simulation model of the kit's inverter in the clock muxes"
