@@ -39,3 +39,13 @@ standard-cell area with fill left out.
      - 0
      - 7,259
      - :doc:`first_full_pass`
+   * - first whole sign-off
+     - f994eed
+     - sign-off
+     - -0.18 (sign-off)
+     - -0.18
+     - +11.0 (sign-off)
+     - 0
+     - 0
+     - 7,259
+     - :doc:`first_signoff`
