@@ -11,36 +11,155 @@ module dpd_tb;
   // The only slave on the bus
   assign bus.hready = bus.hreadyout;
 
+  // Pass the driven inputs through nonblocking copies
+  // In netlist simulation, logic that reads only inputs written through the virtual interface was
+  // seen to keep its time-zero value (Verilator 5.046). A copy made by a process of this module is
+  // followed correctly. Clocks stay direct, and the inputs change away from clock edges.
+  logic drst_n_pin;
+  logic [127:0] wave_data_pin;
+  logic wave_valid_pin;
+  logic wave_hold_pin;
+  logic orst_n_pin;
+  logic [55:0] adc_data_pin;
+  logic adc_valid_pin;
+  logic hresetn_pin;
+  logic hsel_pin;
+  logic [11:0] haddr_pin;
+  logic [1:0] htrans_pin;
+  logic hwrite_pin;
+  logic [2:0] hsize_pin;
+  logic [2:0] hburst_pin;
+  logic [3:0] hprot_pin;
+  logic [31:0] hwdata_pin;
+  logic scan_mode_pin;
+  logic scan_en_pin;
+  logic [15:0] scan_in_pin;
+
+  always begin
+    drst_n_pin <= bus.drst_n;
+    @(bus.drst_n);
+  end
+
+  always begin
+    wave_data_pin <= bus.wave_data;
+    @(bus.wave_data);
+  end
+
+  always begin
+    wave_valid_pin <= bus.wave_valid;
+    @(bus.wave_valid);
+  end
+
+  always begin
+    wave_hold_pin <= bus.wave_hold;
+    @(bus.wave_hold);
+  end
+
+  always begin
+    orst_n_pin <= bus.orst_n;
+    @(bus.orst_n);
+  end
+
+  always begin
+    adc_data_pin <= bus.adc_data;
+    @(bus.adc_data);
+  end
+
+  always begin
+    adc_valid_pin <= bus.adc_valid;
+    @(bus.adc_valid);
+  end
+
+  always begin
+    hresetn_pin <= bus.hresetn;
+    @(bus.hresetn);
+  end
+
+  always begin
+    hsel_pin <= bus.hsel;
+    @(bus.hsel);
+  end
+
+  always begin
+    haddr_pin <= bus.haddr;
+    @(bus.haddr);
+  end
+
+  always begin
+    htrans_pin <= bus.htrans;
+    @(bus.htrans);
+  end
+
+  always begin
+    hwrite_pin <= bus.hwrite;
+    @(bus.hwrite);
+  end
+
+  always begin
+    hsize_pin <= bus.hsize;
+    @(bus.hsize);
+  end
+
+  always begin
+    hburst_pin <= bus.hburst;
+    @(bus.hburst);
+  end
+
+  always begin
+    hprot_pin <= bus.hprot;
+    @(bus.hprot);
+  end
+
+  always begin
+    hwdata_pin <= bus.hwdata;
+    @(bus.hwdata);
+  end
+
+  always begin
+    scan_mode_pin <= bus.scan_mode;
+    @(bus.scan_mode);
+  end
+
+  always begin
+    scan_en_pin <= bus.scan_en;
+    @(bus.scan_en);
+  end
+
+  always begin
+    scan_in_pin <= bus.scan_in;
+    @(bus.scan_in);
+  end
+
   dpd dut (
     .dclk(bus.dclk),
-    .drst_n(bus.drst_n),
-    .wave_data(bus.wave_data),
-    .wave_valid(bus.wave_valid),
-    .wave_hold(bus.wave_hold),
+    .drst_n(drst_n_pin),
+    .wave_data(wave_data_pin),
+    .wave_valid(wave_valid_pin),
+    .wave_hold(wave_hold_pin),
     .dac_data(bus.dac_data),
     .dac_valid(bus.dac_valid),
     .oclk(bus.oclk),
-    .orst_n(bus.orst_n),
-    .adc_data(bus.adc_data),
-    .adc_valid(bus.adc_valid),
+    .orst_n(orst_n_pin),
+    .adc_data(adc_data_pin),
+    .adc_valid(adc_valid_pin),
     .hclk(bus.hclk),
-    .hresetn(bus.hresetn),
-    .hsel(bus.hsel),
-    .haddr(bus.haddr),
-    .htrans(bus.htrans),
-    .hwrite(bus.hwrite),
-    .hsize(bus.hsize),
-    .hburst(bus.hburst),
-    .hprot(bus.hprot),
-    .hwdata(bus.hwdata),
+    .hresetn(hresetn_pin),
+    .hsel(hsel_pin),
+    .haddr(haddr_pin),
+    .htrans(htrans_pin),
+    .hwrite(hwrite_pin),
+    .hsize(hsize_pin),
+    .hburst(hburst_pin),
+    .hprot(hprot_pin),
+    .hwdata(hwdata_pin),
     .hready(bus.hready),
     .hrdata(bus.hrdata),
     .hreadyout(bus.hreadyout),
     .hresp(bus.hresp),
     .sclk(bus.sclk),
-    .scan_mode(bus.scan_mode),
-    .scan_en(bus.scan_en),
-    .scan_in(bus.scan_in),
+    .scan_mode(scan_mode_pin),
+    .scan_en(scan_en_pin),
+    .scan_in(scan_in_pin),
     .scan_out(bus.scan_out)
   );
 
