@@ -5,10 +5,10 @@ set_units -time ps -capacitance fF
 # Clocks
 create_clock -name dclk -period 675.7 [get_ports dclk]
 
-# Place fclk on the output of the scan mux behind the divider, never on the divider flop itself,
-# because a generated clock on a register output stops the clock tree builder.
+# Place fclk on the output of the scan mux behind the divider gate. The gate passes every other dclk
+# pulse, so fclk rises with dclk edges 1, 3, 5 and stays high for half a dclk period.
 set fclk_root [get_pins u_clock_reset/u_fclk_mux/u_ao/Y]
-create_generated_clock -name fclk -source [get_ports dclk] -divide_by 2 $fclk_root
+create_generated_clock -name fclk -source [get_ports dclk] -edges {1 2 5} $fclk_root
 
 create_clock -name oclk -period 1689.2 [get_ports oclk]
 create_clock -name hclk -period 2500.0 [get_ports hclk]

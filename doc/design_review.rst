@@ -30,7 +30,7 @@ the last column names the bench run (``+test=NAME``) or the flow run that covers
      - serious
      - weights saturate at 511, error clipped to 8191, energy adds ``(w x w) >> 9``;
        step = ``-(16 E / W)``, shifted
-     - ``bigblock`` (2^16 pairs on one node at full weight and error)
+     - ``energy`` (2^16 pairs on one node at full weight and error)
    * - R3
      - Pairs from held, invalid or uncorrected samples were accumulated, pushing
        converged nodes away by the whole settling error.
@@ -50,7 +50,7 @@ the last column names the bench run (``+test=NAME``) or the flow run that covers
        could never be started from idle.
      - serious
      - commit receivers, active registers and status synchronizers on free branches
-     - ``commit``
+     - ``commit_idle``
    * - R6
      - A node touched once by a light pair got a full-scale step.
      - serious
@@ -147,3 +147,28 @@ the last column names the bench run (``+test=NAME``) or the flow run that covers
      - data sent from holding registers without reset, loaded only while the handshake
        is idle; hresetn clears only the request
      - ``resets``
+
+Changes during implementation
+-----------------------------
+
+One change to the clock plan was made after the review, during the first sign-off
+runs. It has not been through an outside review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - fclk came from a toggle flop. In zero-delay netlist simulation the flop's update
+       came after the dclk registers had loaded, so fclk registers took their new values
+       and five bench runs failed on the synthesized netlist while the RTL passed.
+     - serious
+     - fclk comes from a clock gate on the muxed dclk that passes every other pulse, so
+       every fclk edge is a dclk edge in the netlist as in the RTL
+     - gate-level runs of every bench run at sign-off; setup and hold of the 2:1 paths
+

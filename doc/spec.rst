@@ -306,8 +306,8 @@ resets the dclk and fclk domains, ``orst_n`` the oclk domain and ``hresetn`` the
 domain. Each is synchronized to its clocks, asserted at once and released on the
 second edge of the clock. Functional flip-flops have synchronous resets, and every
 clock gate is forced open while its domain is in reset, so that the reset reaches
-every register. The divide-by-2 that makes fclk is held by ``drst_n``, and the fclk
-domain leaves reset two fclk edges after fclk restarts.
+every register. The divider gate that makes fclk is shut while ``drst`` is asserted,
+and the fclk domain leaves reset two fclk edges after fclk restarts.
 
 The minimum lengths are set by the slowest clock that must see each reset, plus the
 handshakes that must return to idle on the other side. They are given with the other
@@ -330,7 +330,8 @@ Clocks, gating and scan
      - input register, gate enables, divider, reset synchronizers, commit receivers,
        active configuration, table bus, status synchronizers
    * - fclk, 740 MHz
-     - divide-by-2 of the muxed dclk at the centre, scan mux with sclk after it
+     - divide-by-2 of the muxed dclk at the centre (a clock gate that passes every other
+       dclk pulse, so fclk is high for half a dclk period), scan mux with sclk after it
      - fitter and accumulators (fitter enabled or busy)
      - pair buffer read side, commit receivers, active configuration
    * - oclk, 592 MHz
@@ -348,8 +349,14 @@ the macro clock pins arrive apart, so the clock tree balances the macro clock pi
 the register tree and every 2:1 path is closed for hold at the fast corner with its
 skew in view. oclk and hclk are asynchronous to dclk and to each other.
 
+The divider is a clock gate rather than a toggle flop, so that every fclk edge is a
+dclk edge through the same kind of cell as the other gated branches. Behind a toggle
+flop, zero-delay netlist simulation let fclk registers take the values that dclk
+registers had just loaded, and the netlist then disagreed with the RTL on every 2:1
+path.
+
 In scan shift (mode ``shift``), ``scan_mode`` selects sclk at every root, ``scan_en``
-holds every clock gate open, and the reset synchronizer outputs are held inactive.
+holds every branch clock gate open, and the reset synchronizer outputs are held inactive.
 Sixteen chains of at most about 1,000 flops each are ordered by clock tree, with a
 lockup latch wherever a chain passes from one tree to another. No chain ends on a
 synchronizer's first stage. ``scan_out`` is tied low in the RTL and rewired when the

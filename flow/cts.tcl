@@ -52,15 +52,13 @@ set dclk_mux_net [output_net $dclk_mux]
 set scan_clock [[$dclk_mux findITerm B1] getNet]
 set roots [list $dclk_mux]
 set fclk_mux ""
+# The divider is the clock gate on the root mux output whose gated clock reaches the fclk scan mux.
 foreach iterm [loads_of $dclk_mux_net] {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend roots $inst
+  if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[output_net $inst] eq "NULL"} {
-    continue
-  }
+  lappend roots $inst
   set reached [loads_of [output_net $inst]]
   foreach load $reached {
     if {[is_repeater [$load getInst]]} {
@@ -70,7 +68,6 @@ foreach iterm [loads_of $dclk_mux_net] {
   foreach load $reached {
     set mux [$load getInst]
     if {[$mux getMaster] eq [$dclk_mux getMaster] && [[$mux findITerm B1] getNet] eq $scan_clock} {
-      lappend roots $inst
       set divider $inst
       set fclk_mux $mux
     }
@@ -79,6 +76,7 @@ foreach iterm [loads_of $dclk_mux_net] {
 if {$fclk_mux eq ""} {
   error "cts: no divider found behind [$dclk_mux getName]"
 }
+puts "cts: divider [$divider getName] drives [$fclk_mux getName]"
 lappend roots $fclk_mux
 foreach iterm [loads_of [output_net $fclk_mux]] {
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -144,7 +142,7 @@ foreach iterm [loads_of $dclk_mux_net] {
 lappend trunk $root_buffer
 
 # Speed up the fclk source
-# The divider, its output inverter and both root muxes take the faster threshold flavour, because every
+# The divider, any repeater after it and both root muxes take the faster threshold flavour, because every
 # picosecond from the dclk root to the fclk mux puts fclk further behind dclk.
 set divider_path [list $dclk_mux $divider $fclk_mux]
 foreach iterm [loads_of [output_net $divider]] {

@@ -69,7 +69,7 @@ proc drives_branch {net} {
 }
 
 # Sort the scan flops by clock branch
-# A flop whose output drives a branch (the fclk divider) stays out of the chains, with its scan input on its
+# A flop whose output drives a branch stays out of the chains, with its scan input on its
 # own data input, so that no chain loads a clock net.
 set branch_drivers {}
 set branches {}

@@ -56,20 +56,12 @@ module clock_reset (
   );
 
   // Divide dclk by two
-  // The divider uses a blocking assignment, so that in simulation fclk rises in the same
-  // step as dclk and fclk registers take dclk registers before these update. The phase flop
-  // repeats the divider state as data, because the divider output is a clock root.
-  logic fclk_div;
-
-  /* verilator lint_off BLKSEQ */
-  always_ff @(posedge dclk_free) begin
-    if (drst) begin
-      fclk_div = 1'b0;
-    end else begin
-      fclk_div = ~fclk_div;
-    end
-  end
-  /* verilator lint_on BLKSEQ */
+  // A clock gate passes every other dclk pulse, so that each fclk edge is a dclk edge in the netlist
+  // as in the RTL. A divider flop put its own update between the two, and zero-delay netlist
+  // simulation then gave fclk registers the new values of dclk registers. The gate stays shut while
+  // drst is asserted and opens for the first dclk edge after it.
+  logic fclk_open;
+  logic fclk_pulse;
 
   always_ff @(posedge dclk_free) begin
     if (drst) begin
@@ -79,8 +71,17 @@ module clock_reset (
     end
   end
 
+  assign fclk_open = fclk_phase & ~drst;
+
+  clk_gate u_fclk_gate (
+    .clk     (dclk_free),
+    .en      (fclk_open),
+    .test_en (1'b0),
+    .gclk    (fclk_pulse)
+  );
+
   clk_mux u_fclk_mux (
-    .clk_a (fclk_div),
+    .clk_a (fclk_pulse),
     .clk_b (sclk),
     .sel   (scan_mode),
     .clk   (fclk_free)

@@ -46,7 +46,7 @@ proc clock_arrival {pin edge} {
 
 # Collect the sinks of each clock
 # Sinks are the clock pins of edge-triggered registers and macros. A register whose output makes another clock
-# (the fclk divider) is the root of that clock, not a sink, and lockup latches carry no functional data.
+# is the root of that clock, not a sink, and lockup latches carry no functional data.
 set clock_makers {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
