@@ -162,6 +162,28 @@ foreach inst [concat $table_banks $accumulators] {
     $inst setLocation $x $y
     set box [$inst getBBox]
   }
+}
+
+# Put the macros on a common grid in x
+# The grid is a whole number of sites and of M3 and M5 tracks from the core edge, so that every macro meets the
+# vertical tracks as the banks of lane 0 do at the core edge. A macro whose position to the grid was left to
+# its lane width once lost the router's access to a row of its pins. A macro that would overlap its western
+# neighbour moves east instead of west.
+set grid [expr {round($macro_grid * $dbu)}]
+set previous_east {}
+foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
+    [concat $table_banks $accumulators]] {
+  lassign [$inst getLocation] x y
+  set box [$inst getBBox]
+  set snapped [expr {[$core_box xMin] + (($x - [$core_box xMin]) / $grid) * $grid}]
+  set width [$box getDX]
+  foreach {east low high} $previous_east {
+    if {$snapped < $east && [$box yMin] < $high && [$box yMax] > $low} {
+      set snapped [expr {$snapped + $grid}]
+    }
+  }
+  $inst setLocation $snapped $y
+  lappend previous_east [expr {$snapped + $width}] [$box yMin] [$box yMax]
   $inst setPlacementStatus FIRM
 }
 

@@ -17,7 +17,9 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_l
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
 
 # Spread the cells
-global_placement -timing_driven -routability_driven -density $place_density
+# One site of padding beside each cell spreads the pins on M2, where the bank read data meets the corner
+# registers in the band.
+global_placement -timing_driven -routability_driven -density $place_density -pad_right $place_padding
 
 # Save
 write_db $build_dir/global_place.odb

@@ -81,6 +81,35 @@ file delete -force $build_dir/route_drc.rpt
 detailed_route -output_drc $build_dir/route_drc.rpt \
   -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
 set violations [count_route_violations $build_dir/route_drc.rpt]
+
+# Route the nets with violations again
+# Their wires are taken out and routed once more from the global routes, with the rest of the layout in
+# place. The first run stops where its count no longer falls, and a net routed anew around finished
+# neighbours often finds another way to its pin.
+if {$violations > 0} {
+  set names {}
+  set channel [open $build_dir/route_drc.rpt]
+  while {[gets $channel line] >= 0} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend names $name
+    }
+  }
+  close $channel
+  set rerouted 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  puts "route: $violations violations, routing $rerouted nets again"
+  file rename -force $build_dir/route_drc.rpt $build_dir/route_drc_first.rpt
+  detailed_route -output_drc $build_dir/route_drc.rpt \
+    -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+  set violations [count_route_violations $build_dir/route_drc.rpt]
+}
 set antenna_nets [check_antennas -report_file $build_dir/route_antenna.rpt]
 puts "route: $violations router violations, $antenna_nets antenna nets"
 

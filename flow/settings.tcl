@@ -52,6 +52,7 @@ set macro_halo 2.0
 set band_min 16.0
 set channel_min 4.0
 set pin_strip 1.5
+set macro_grid 0.432
 set site_name asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -66,6 +67,7 @@ set supply_pin_layer M9
 
 # Placement
 set place_density 0.70
+set place_padding 1
 set min_route_layer M2
 set max_route_layer M7
 set min_clock_layer M4
