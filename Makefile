@@ -61,13 +61,16 @@ SIGNOFF_CONFIG := signoff/dpd.toml
 SIGNOFF_DIR := build/signoff
 PLACED_DEF := $(FLOW_DIR)/place.def
 
-.PHONY: bench mutants early check_floorplan check_floorplan_fault ci
+.PHONY: bench mutants coverage early check_floorplan check_floorplan_fault check_route check_route_fault ci
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_DIR)/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_DIR)/coverage
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
@@ -82,7 +85,18 @@ check_floorplan_fault: $(PLACED_DEF)
 	  echo "check_floorplan_fault: the check passed a bad floorplan" ; exit 1 ; \
 	else echo "check_floorplan_fault: the check failed the bad floorplan, as it must" ; fi
 
-ci: bench mutants place early check_floorplan check_floorplan_fault
+# Hold the routed slack and the router's count to the open items
+check_route: $(FLOW_DIR)/route.odb
+	python3 scripts/check_route.py $(FLOW_DIR)/route.log signoff/pending
+
+# Turn one routed hold slack negative in a copy of the log, and expect the check to fail.
+check_route_fault: $(FLOW_DIR)/route.odb
+	sed -E '/^route: func_FF /s/hold worst +[-0-9.]+/hold worst   -12.5/' $(FLOW_DIR)/route.log > $(FLOW_DIR)/bad_route.log
+	if python3 scripts/check_route.py $(FLOW_DIR)/bad_route.log signoff/pending ; then \
+	  echo "check_route_fault: the check passed a negative hold slack" ; exit 1 ; \
+	else echo "check_route_fault: the check failed the negative hold slack, as it must" ; fi
+
+ci: bench mutants coverage place early check_floorplan check_floorplan_fault final check_route check_route_fault eqcheck
 
 # Whole sign-off: the layout to GDS and views, the sign-off command, then the own checks
 .PHONY: signoff
