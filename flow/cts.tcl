@@ -141,16 +141,17 @@ foreach iterm [loads_of $dclk_mux_net] {
 [$root_buffer findITerm Y] connect $dclk_tree_net
 lappend trunk $root_buffer
 
-# Speed up the fclk source
-# The divider, any repeater after it and both root muxes take the faster threshold flavour, because every
-# picosecond from the dclk root to the fclk mux puts fclk further behind dclk.
+# Speed up the roots
+# The root muxes, the root clock gates, the divider and any repeater after it take the faster threshold
+# flavour, because they stand in front of every sink of dclk and fclk and their delay counts in full
+# toward the insertion delay.
 set divider_path [list $dclk_mux $divider $fclk_mux]
 foreach iterm [loads_of [output_net $divider]] {
   if {[is_repeater [$iterm getInst]]} {
     lappend divider_path [$iterm getInst]
   }
 }
-foreach inst $divider_path {
+foreach inst [lsort -unique [concat $roots $divider_path]] {
   set faster [$db findMaster [regsub {_[A-Z]+$} [[$inst getMaster] getName] _$clock_root_flavour]]
   if {$faster ne "NULL"} {
     $inst swapMaster $faster

@@ -101,20 +101,22 @@ set scan_enable_leaf BUFx4f_ASAP7_75t_R
 set scan_enable_column BUFx12f_ASAP7_75t_R
 
 # Clock tree
+# The tree's buffers are LVT, because the insertion delay from the east pin to the farthest lanes is the
+# binding clock target.
 set clock_corners {SS FF TT}
 set clock_wire_layer M5
 set clock_root_pitch 3.0
 set clock_root_flavour L
-set clock_trunk_buffer BUFx12f_ASAP7_75t_R
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
 set clock_trunk_stages 3
 set clock_trunk_inset 3.0
-set clock_root_buffer BUFx16f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 18
 set clock_pin_slew 50
 set macro_clock_pins {clk rclk wclk}
-set macro_clock_buffer BUFx16f_ASAP7_75t_R
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_setup_margin 10
 set clock_hold_margin 15
 
