@@ -334,7 +334,7 @@ module dpd_tb;
       WAVE_IDLE,
       WAVE_RANDOM,
       WAVE_IDENT,
-      WAVE_ZERO,
+      WAVE_CONSTANT,
       WAVE_REGION,
       WAVE_DIRECT
     } wave_mode_t;
@@ -353,6 +353,7 @@ module dpd_tb;
     bit hold_level = 1'b0;
     bit quiet_idle = 1'b0;
     int region_max = 16383;
+    bit [13:0] constant_code = '0;
     direct_word_t direct_words [$];
     direct_word_t direct_pending;
     direct_word_t idle_word = '{data: '0, valid: 1'b0, hold: 1'b1, checked: 1'b0, expected: '0};
@@ -389,8 +390,8 @@ module dpd_tb;
             data[16 * lane +: 16] = {markers, code};
           end
         end
-        WAVE_ZERO: begin
-          data = '0;
+        WAVE_CONSTANT: begin
+          data = {8{2'b00, constant_code}};
           valid = 1'b1;
         end
         WAVE_DIRECT: begin
@@ -1200,17 +1201,45 @@ module dpd_tb;
       fail($sformatf("BLOCKS did not reach %0d", count[7:0]));
     endtask
 
+    // Table accesses during apply end with ERROR
+    task refuse_during_apply(string when);
+      ahb_result_t result;
+      bit [31:0] data;
+      table_write(1, 200, 32'h1234_5678, result);
+      if (result != AHB_ERROR) fail($sformatf("table write %s ended %s", when, result_name(result)));
+      table_read(0, 17, data, result);
+      if (result != AHB_ERROR) fail($sformatf("table read %s ended %s", when, result_name(result)));
+      note($sformatf("table accesses %s ended with ERROR", when));
+    endtask
+
+    // Keep hold low until apply starts, so that the engine waits with no access of its own on
+    // the table bus. Accesses must be refused then as well, and again once hold lets apply run.
+    task probe_apply();
+      // Send no valid words, so that only apply can refuse
+      wave_mode = WAVE_IDLE;
+
+      // Solve takes up to 23,556 fclk cycles, about 12,800 hclk cycles
+      wait_status(TBL_MID_UPDATE, 1'b1, 14000, "TBL_MID_UPDATE with hold low");
+      refuse_during_apply("while apply waits for hold");
+      expect_register(STATUS_ADDRESS, 32'h1 << TBL_MID_UPDATE, 32'h1 << TBL_MID_UPDATE,
+                      "TBL_MID_UPDATE while hold is low");
+
+      // Let apply run
+      wave_mode = WAVE_IDENT;
+      hold_on();
+      refuse_during_apply("while apply runs");
+    endtask
+
     // Run one block: the fitter is enabled and hold is on. Hold falls once the fitter
-    // accumulates, and rises again when the block has all its pairs.
-    task fit_block(bit probe_apply = 1'b0);
+    // accumulates, and rises again when the block has all its pairs (with probe, once apply
+    // has started).
+    task fit_block(bit probe = 1'b0);
       bit [31:0] blocks_before;
       bit [31:0] value;
       longint first_slot;
       int pairs;
       int block_log;
       int mu;
-      ahb_result_t result;
-      bit [31:0] data;
       block_log = int'(active_ctrl[7:4]);
       mu = int'(active_ctrl[11:8]);
       pairs = block_pairs(block_log);
@@ -1219,15 +1248,10 @@ module dpd_tb;
       first_slot = oclk_slot;
       hold_off();
       wait_status(FIT_ACCUM, 1'b0, pairs + 400, "the block to fill");
-      hold_on();
-      if (probe_apply) begin
-        // Solve takes up to 23,556 fclk cycles, about 12,800 hclk cycles
-        wait_status(TBL_MID_UPDATE, 1'b1, 14000, "TBL_MID_UPDATE");
-        table_write(1, 200, 32'h1234_5678, result);
-        if (result != AHB_ERROR) fail($sformatf("table write during apply ended %s", result_name(result)));
-        table_read(0, 17, data, result);
-        if (result != AHB_ERROR) fail($sformatf("table read during apply ended %s", result_name(result)));
-        note("table accesses during apply ended with ERROR");
+      if (probe) begin
+        probe_apply();
+      end else begin
+        hold_on();
       end
       // Solve and apply together take up to about 16,000 hclk cycles under hold
       wait_blocks(blocks_before + 1, 6000);
@@ -2127,14 +2151,16 @@ module dpd_tb;
       pass();
     endtask
 
-    // Run 11: a block of 2^16 pairs on one node at full weight and full-scale error
+    // Run 11: a block of 2^16 pairs on one node at full weight and full-scale error, then a
+    // block of heavy pairs on a node of another accumulator
     task run_energy();
       bit [31:0] blocks_before;
       int mu;
       int bank;
       int address;
       start_up();
-      wave_mode = WAVE_ZERO;
+      wave_mode = WAVE_CONSTANT;
+      constant_code = '0;
       hold_on();
       load_table(400);
       adc_mode = ADC_CONSTANT;
@@ -2163,6 +2189,27 @@ module dpd_tb;
         address = random_range(0, 1, 255);
         table_expect(bank, address, word(table_model, bank, address), "nodes without pairs");
       end
+
+      // Code 15327 gives node (14,29) weight 495 of every pair. The node lies in accumulator 1,
+      // so the energy field of that macro also carries a large sum (244,736).
+      note("512 pairs at prev = cur = 15327 on node (14,29) of accumulator 1");
+      configure(control(1'b1, 1'b1, 1'b0, 1, mu), capture_config(200, 0), '0, 32'd32767);
+      wait_status(FIT_BUSY, 1'b0, 100, "the fitter to stop");
+      constant_code = 14'd15327;
+      set_shadow(control(1'b1, 1'b1, 1'b1, 1, mu), capture_config(200, 0), '0, 32'd32767);
+      commit();
+      read_register(BLOCKS_ADDRESS, blocks_before);
+      wait_status(FIT_ACCUM, 1'b1, 400, "FIT_ACCUM");
+      hold_off();
+      wait_status(FIT_ACCUM, 1'b0, 4000, "the block to fill");
+      hold_on();
+      wait_blocks(blocks_before + 1, 4000);
+      acc_clear();
+      for (int pair = 0; pair < 512; pair++) accumulate(14'd15327, 14'd15327, 14'd16383);
+      note($sformatf("model sums at node (14,29): error %0d, energy %0d", acc_error(14, 29), acc_energy(14, 29)));
+      void'(solve_steps(mu, 0, 32767));
+      void'(apply(table_model));
+      check_table("after the block on node (14,29)");
       pass();
     endtask
 
