@@ -16,7 +16,9 @@ CHECKS_DIR := build/checks
 FINAL_DEF ?= $(abspath $(FLOW_DIR)/final.def)
 FINAL_NETLIST ?= $(abspath $(FLOW_DIR)/final.v)
 SCAN_CHAINS ?= $(abspath $(FLOW_DIR)/scan_chains.txt)
-CHECK_SPEF := $(CHECKS_DIR)/dpd.spef
+# The checks read the sign-off command's extraction of each corner. The installed OpenROAD, extracting from the
+# final DEF on its own, once gave single nets a tenth of the sign-off capacitance and moved slacks by 100 ps.
+SIGNOFF_PARASITICS ?= build/signoff/dpd/parasitics
 CHECK_CORNERS := SS TT FF
 CHECK_MODES := func shift
 OWN_CHECKS := clock_tree hold_cells idle_power slvt_share outline flat_timing scan_shift xcheck
@@ -37,7 +39,13 @@ check_lines = tee $(CHECKS_DIR)/$(1).log | grep --line-buffered '^$(2):'
 
 # Run every check
 # Each check runs even when an earlier one fails, and the target fails if any did.
+# Refuse parasitics older than the final layout, because they then belong to an earlier one.
 own_checks:
+	@for corner in $(CHECK_CORNERS) ; do \
+	  if [ ! $(SIGNOFF_PARASITICS)/$$corner.spef -nt $(FINAL_DEF) ] ; then \
+	    echo "own_checks: FAIL $(SIGNOFF_PARASITICS)/$$corner.spef is missing or older than $(FINAL_DEF)" ; exit 1 ; \
+	  fi ; \
+	done
 	@failed="" ; \
 	for check in $(OWN_CHECKS) ; do \
 	  echo "own_checks: $$check" ; \
@@ -67,33 +75,26 @@ define expect_failure
 	@echo "$(1)_fault: the check failed the bad input on $(2), as it must"
 endef
 
-# Parasitics
-
-$(CHECK_SPEF): $(wildcard $(FINAL_DEF)) scripts/extract_parasitics.tcl $(CHECK_TCL_INPUTS)
-	@mkdir -p $(CHECKS_DIR)
-	DEF=$(FINAL_DEF) SPEF=$(abspath $@) $(CHECK_OPENROAD) scripts/extract_parasitics.tcl 2>&1 | \
-	  $(call check_lines,extract,parasitics)
-
 # Clock tree
 
 # Skew and insertion are judged in the functional mode. The shift mode is read only where its constraints
 # limit the clock slew, so each of its sessions ends at once otherwise.
-clock_tree: $(CHECK_SPEF)
+clock_tree:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0 ; \
 	for mode in $(CHECK_MODES) ; do for corner in $(CHECK_CORNERS) ; do \
-	  MODE=$$mode CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(CHECK_SPEF) $(CHECK_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | \
+	  MODE=$$mode CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef $(CHECK_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | \
 	    $(call check_lines,clock_tree_$${mode}_$${corner},clock_tree) || status=1 ; \
 	done ; done ; \
 	exit $$status
 
 # Stretch the first leaf net of every clock tree, then add a clock slew limit that no tree meets.
-clock_tree_fault: $(CHECK_SPEF)
+clock_tree_fault:
 	@mkdir -p $(CHECKS_DIR)/faults
-	python3 scripts/make_bad_inputs.py spef_scale $(CHECK_SPEF) $(CHECKS_DIR)/faults/clock_leaf.spef '^clknet_leaf_1__' 300
+	python3 scripts/make_bad_inputs.py spef_scale $(SIGNOFF_PARASITICS)/SS.spef $(CHECKS_DIR)/faults/clock_leaf.spef '^clknet_leaf_1__' 300
 	$(call expect_failure,clock_tree,skew/,MODE=func CORNER=SS DEF=$(FINAL_DEF) SPEF=$(CHECKS_DIR)/faults/clock_leaf.spef $(CHECK_OPENROAD) scripts/check_clock_tree.tcl)
 	{ cat $(FUNC_SDC) ; echo 'set_max_transition 5 -clock_path [all_clocks]' ; } > $(CHECKS_DIR)/faults/clock_slew.sdc
-	$(call expect_failure,clock_tree,slew/,MODE=func CORNER=SS SDC=$(CHECKS_DIR)/faults/clock_slew.sdc DEF=$(FINAL_DEF) SPEF=$(CHECK_SPEF) $(CHECK_OPENROAD) scripts/check_clock_tree.tcl)
+	$(call expect_failure,clock_tree,slew/,MODE=func CORNER=SS SDC=$(CHECKS_DIR)/faults/clock_slew.sdc DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_PARASITICS)/SS.spef $(CHECK_OPENROAD) scripts/check_clock_tree.tcl)
 
 # Hold cells
 
@@ -132,19 +133,19 @@ outline_fault:
 
 # Flat timing
 
-flat_timing: $(CHECK_SPEF)
+flat_timing:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0 ; \
 	for mode in $(CHECK_MODES) ; do for corner in $(CHECK_CORNERS) ; do \
-	  MODE=$$mode CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(CHECK_SPEF) $(CHECK_OPENROAD) scripts/check_flat_timing.tcl 2>&1 | \
+	  MODE=$$mode CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef $(CHECK_OPENROAD) scripts/check_flat_timing.tcl 2>&1 | \
 	    $(call check_lines,flat_timing_$${mode}_$${corner},flat_timing) || status=1 ; \
 	done ; done ; \
 	exit $$status
 
 # Slow every wire twentyfold.
-flat_timing_fault: $(CHECK_SPEF)
+flat_timing_fault:
 	@mkdir -p $(CHECKS_DIR)/faults
-	python3 scripts/make_bad_inputs.py spef_scale $(CHECK_SPEF) $(CHECKS_DIR)/faults/slow_wires.spef '.' 20
+	python3 scripts/make_bad_inputs.py spef_scale $(SIGNOFF_PARASITICS)/SS.spef $(CHECKS_DIR)/faults/slow_wires.spef '.' 20
 	$(call expect_failure,flat_timing,setup/func/SS,MODE=func CORNER=SS DEF=$(FINAL_DEF) SPEF=$(CHECKS_DIR)/faults/slow_wires.spef $(CHECK_OPENROAD) scripts/check_flat_timing.tcl)
 
 # Netlist simulation models
@@ -158,7 +159,7 @@ POWER_DIR := $(CHECKS_DIR)/power
 
 # Each run goes twice through the simulator on the final netlist: the bench alone gives its power window, then
 # the harness dumps the nets over that window.
-idle_power: $(CHECK_SPEF) $(KIT_CELLS)
+idle_power: $(KIT_CELLS)
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
 	@status=0 ; \
 	for test in idle workload ; do \
@@ -175,12 +176,12 @@ idle_power: $(CHECK_SPEF) $(KIT_CELLS)
 	  python3 scripts/vcd_activity.py $(POWER_DIR)/$$test.vcd power_harness/bench/dut $(POWER_DIR)/$${test}_activity.tcl || status=1 ; \
 	done ; \
 	IDLE_ACTIVITY=$(POWER_DIR)/idle_activity.tcl WORKLOAD_ACTIVITY=$(POWER_DIR)/workload_activity.tcl DEF=$(FINAL_DEF) \
-	  SPEF=$(CHECK_SPEF) $(CHECK_OPENROAD) scripts/check_idle_power.tcl 2>&1 | $(call check_lines,idle_power,idle_power) || status=1 ; \
+	  SPEF=$(SIGNOFF_PARASITICS)/TT.spef $(CHECK_OPENROAD) scripts/check_idle_power.tcl 2>&1 | $(call check_lines,idle_power,idle_power) || status=1 ; \
 	exit $$status
 
 # Take the full-load activity for the idle run too.
-idle_power_fault: $(CHECK_SPEF)
-	$(call expect_failure,idle_power,ratio,IDLE_ACTIVITY=$(POWER_DIR)/workload_activity.tcl WORKLOAD_ACTIVITY=$(POWER_DIR)/workload_activity.tcl DEF=$(FINAL_DEF) SPEF=$(CHECK_SPEF) $(CHECK_OPENROAD) scripts/check_idle_power.tcl)
+idle_power_fault:
+	$(call expect_failure,idle_power,ratio,IDLE_ACTIVITY=$(POWER_DIR)/workload_activity.tcl WORKLOAD_ACTIVITY=$(POWER_DIR)/workload_activity.tcl DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_PARASITICS)/TT.spef $(CHECK_OPENROAD) scripts/check_idle_power.tcl)
 
 # Scan shift
 
