@@ -50,8 +50,9 @@ observation ADC and must be exactly 2/5 of the dclk frequency, from the same
 reference; its phase is free. ``hclk`` is independent. ``sclk`` is used in scan
 shift only.
 
-The block's insertion delay is about 380 ps on dclk (slow corner). Balance the
-DAC's clock to the block's dclk pin with that latency in view; the timing views
+The block's insertion delay on dclk at the slow corner is about 306 ps on average
+and 324 ps at the latest sink (measured on the layout of commit 3329903). Balance
+the DAC's clock to the block's dclk pin with that latency in view; the timing views
 carry it.
 
 Resets

@@ -49,3 +49,34 @@ standard-cell area with fill left out.
      - 0
      - 7,259
      - :doc:`first_signoff`
+   * - second whole sign-off
+     - 830e340
+     - sign-off
+     - +11.0 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 7,245
+     - :doc:`second_signoff`
+   * - LVT clock trees
+     - 3329903
+     - sign-off slack only
+     - +24.5 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0
+     - 7,201
+     - :doc:`second_signoff`
+   * - run of record
+     - 9b7bed3 (layout of 3329903)
+     - sign-off, SIGNOFF PASS
+     - +24.5 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0
+     - 7,201
+     - :doc:`second_signoff`
+
