@@ -373,7 +373,9 @@ bus runs east-west through the band between the macro rows.
 - Table banks stand in two rows along the north and south core edges, even banks
   north and odd banks south. Lanes 0 to 3 take the west part and lanes 4 to 7 the east
   part, each lane a column about 23 um wide with its two banks vertically aligned.
-  Macro pins (horizontal M4 on one edge) face the lane's own logic.
+  Macro pins (horizontal M4 on one edge) face the lane's own logic. Every macro stands
+  a whole number of sites and of M3 and M5 tracks (a 0.432 um grid) from the core edge,
+  so that all of them meet the vertical tracks alike at their pins.
 - A central column of 40 to 60 um between lanes 3 and 4 holds the four accumulator
   macros as two back-to-back pairs facing pin channels near the south edge, the
   fitter and capture above them near the ADC pins, the AHB block near the north pins,
