@@ -79,4 +79,14 @@ standard-cell area with fill left out.
      - 0
      - 7,201
      - :doc:`second_signoff`
+   * - 63% start, band 7.5 um
+     - 73a7ae7 with the band changed
+     - global route, stopped
+     - -14.1 (placement)
+     - -41.5
+     - not timed
+     - 3 tracks
+     - not routed
+     - not measured
+     - :doc:`starting_utilization`
 
