@@ -96,11 +96,39 @@ check_route_fault: $(FLOW_DIR)/route.odb
 	  echo "check_route_fault: the check passed a negative hold slack" ; exit 1 ; \
 	else echo "check_route_fault: the check failed the negative hold slack, as it must" ; fi
 
+# Compare the timing views with the level's own timing at its ports
+VIEW_CHECK_DIR := $(FLOW_DIR)/views_check
+VIEW_OPTIMISTIC_PS := 2
+VIEW_PESSIMISTIC_PS := 25
+check_views_command = python3 scripts/check_views.py --views $(VIEWS_DIR) --optimistic $(VIEW_OPTIMISTIC_PS) \
+  --pessimistic $(VIEW_PESSIMISTIC_PS)
+
+.PHONY: check_views check_views_fault
+
+check_views:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(check_views_command) --work $(VIEW_CHECK_DIR) 2>&1 | tee $(VIEW_CHECK_DIR)/check_views.log
+
+# Take 30 ps off the latest clock-to-output of dac_data[0] in a copy of the SS view, and expect the check to fail
+# on that arc.
+check_views_fault:
+	@mkdir -p $(VIEW_CHECK_DIR)_fault
+	python3 scripts/check_views.py bad_lib $(VIEWS_DIR)/dpd_SS.lib $(VIEW_CHECK_DIR)_fault/dpd_SS.lib 'dac_data[0]' -30
+	@if $(check_views_command) --work $(VIEW_CHECK_DIR)_fault --corners SS --lib SS=$(VIEW_CHECK_DIR)_fault/dpd_SS.lib \
+	    > $(VIEW_CHECK_DIR)_fault/check_views.log 2>&1 ; then \
+	  grep '^check_views:' $(VIEW_CHECK_DIR)_fault/check_views.log ; \
+	  echo "check_views_fault: the check passed a bad view" ; exit 1 ; \
+	fi
+	@grep 'FAIL  SS/clock_to_output_max/dac_data\[0\] ' $(VIEW_CHECK_DIR)_fault/check_views.log || \
+	  { grep '^check_views:' $(VIEW_CHECK_DIR)_fault/check_views.log ; \
+	    echo "check_views_fault: the check failed, but not on the changed arc" ; exit 1 ; }
+	@echo "check_views_fault: the check failed the changed arc, as it must"
+
 ci: bench mutants coverage place early check_floorplan check_floorplan_fault final check_route check_route_fault eqcheck
 
 # Whole sign-off: the layout to GDS and views, the sign-off command, then the own checks
 .PHONY: signoff
-signoff: gds views picture
+signoff: gds final views picture
 	signoff run $(SIGNOFF_CONFIG) ; status=$$? ; $(MAKE) own_checks check_floorplan || status=1 ; exit $$status
 
 include scripts/checks.mk

@@ -11,20 +11,8 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Read the parasitics
-# Extract the routed database first, then take each corner's sign-off extraction where it is newer than
-# the database. Nets that sign-off has not seen, such as those of an earlier round's buffers, keep the
-# flow's own values.
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/eco_input.spef
-read_spef $build_dir/eco_input.spef
-foreach corner $timing_corners {
-  set spef $signoff_parasitics/$corner.spef
-  if {[file exists $spef] && [file mtime $spef] > [file mtime $build_dir/route.odb]} {
-    puts "eco: $corner parasitics from $spef"
-    read_corner_spef $corner $spef
-  }
-}
+# Read the extraction of the routed DEF
+read_extraction $route_parasitics_dir $build_dir/route.def $timing_corners
 
 # Find what is left to fix
 report_scene_slack eco_input $timing_corners
@@ -138,6 +126,8 @@ puts "eco: $violations router violations, $antenna_nets antenna nets"
 write_db $build_dir/eco.odb
 
 # Report timing on extracted wires
+# The layout tool's own extraction reads about a tenth more capacitance than the extraction of the DEF, so
+# these figures run some 8 ps short at SS. The final timing reads the extraction of the final DEF.
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef

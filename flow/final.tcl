@@ -27,15 +27,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 puts "final: $violations router violations, $antenna_nets antenna nets"
 
-# Save before extraction, which drops the router's patches
+# Save the layout
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] $build_dir/final.v
-
-# Report timing on extracted wires
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
-report_scene_slack final $timing_corners
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_electrical.txt
-report_design_area

@@ -130,8 +130,15 @@ set fill_cells [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp
 set rc_rules $platform_dir/rcx_patterns.rules
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set empty_gds_cells {fake.*}
-set signoff_parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : "$root/build/signoff/dpd/parasitics"}]
+
+# Via resistances for extraction, in ohms
+# The technology LEF gives the cut layers none, and extraction then merges every via into its wire. These
+# are the platform's via values, with V9 taken as V8, as sign-off sets them.
+set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+set route_parasitics_dir $build_dir/route_parasitics
+set parasitics_dir $build_dir/parasitics
 
 # Hand-off views
 set views_dir $build_dir/views
 set view_corners {SS TT FF}
+set view_parasitics $parasitics_dir

@@ -2,13 +2,17 @@
 
 # Read every corner's libraries and both modes' constraints into one session
 proc read_timing {corners} {
-  global func_sdc root
   foreach corner $corners {
     foreach lib [corner_libs $corner] {
       read_liberty $lib
     }
   }
   set ::clock_tree_built 1
+  read_constraints
+}
+
+proc read_constraints {} {
+  global func_sdc root
   read_sdc -mode func $func_sdc
   read_sdc -mode shift $root/constraints/shift.sdc
 }
@@ -27,6 +31,21 @@ proc read_corner_spef {corner spef} {
   foreach mode {func shift} {
     read_spef -corner ${mode}_$corner $spef
   }
+}
+
+# Read each corner's extraction of a layout, then the constraints once more
+# Refuse a file that is missing or older than the layout, because it then belongs to an earlier one. The
+# port delays count from the clock pin nearest the mean arrival as the constraints find it when they are
+# read, so they are read again on the extracted wires.
+proc read_extraction {folder layout corners} {
+  foreach corner $corners {
+    set spef $folder/$corner.spef
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $layout]} {
+      error "$spef is missing or older than [file tail $layout]"
+    }
+    read_corner_spef $corner $spef
+  }
+  read_constraints
 }
 
 # Report the worst slack and the total negative slack of every scene

@@ -6,7 +6,7 @@ source [file dirname [info script]]/check_lib.tcl
 set corner [input_path CORNER SS]
 set mode [input_path MODE func]
 set sdc [input_path SDC $root/constraints/$mode.sdc]
-set spef [input_path SPEF $root/build/signoff/dpd/parasitics/$corner.spef]
+set spef [input_path SPEF $root/build/flow/parasitics/$corner.spef]
 set limits {dclk {60 380} fclk {60 450}}
 
 # Find a clock-path slew limit in the constraints

@@ -6,7 +6,7 @@ source [file dirname [info script]]/check_lib.tcl
 set corner [input_path CORNER SS]
 set mode [input_path MODE func]
 set sdc [input_path SDC $root/constraints/$mode.sdc]
-set spef [input_path SPEF $root/build/signoff/dpd/parasitics/$corner.spef]
+set spef [input_path SPEF $root/build/flow/parasitics/$corner.spef]
 
 say "$mode/$corner: dpd is one flat level with no hardened blocks, so its own timing is the whole timing"
 read_layout [input_path DEF $build_dir/final.def]

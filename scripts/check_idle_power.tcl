@@ -5,7 +5,7 @@ source [file dirname [info script]]/check_lib.tcl
 
 set corner [input_path CORNER TT]
 set sdc [input_path SDC $func_sdc]
-set spef [input_path SPEF $root/build/signoff/dpd/parasitics/$corner.spef]
+set spef [input_path SPEF $root/build/flow/parasitics/$corner.spef]
 set idle_activity [input_path IDLE_ACTIVITY $root/build/checks/power/idle_activity.tcl]
 set workload_activity [input_path WORKLOAD_ACTIVITY $root/build/checks/power/workload_activity.tcl]
 require_file activity/idle $idle_activity

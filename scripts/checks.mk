@@ -16,9 +16,8 @@ CHECKS_DIR := build/checks
 FINAL_DEF ?= $(abspath $(FLOW_DIR)/final.def)
 FINAL_NETLIST ?= $(abspath $(FLOW_DIR)/final.v)
 SCAN_CHAINS ?= $(abspath $(FLOW_DIR)/scan_chains.txt)
-# The checks read the sign-off command's extraction of each corner. The installed OpenROAD, extracting from the
-# final DEF on its own, once gave single nets a tenth of the sign-off capacitance and moved slacks by 100 ps.
-SIGNOFF_PARASITICS ?= build/signoff/dpd/parasitics
+# The checks read the flow's extraction of the final DEF for each corner, which matches sign-off's net by net.
+CHECK_PARASITICS ?= $(abspath $(FLOW_DIR)/parasitics)
 CHECK_CORNERS := SS TT FF
 CHECK_MODES := func shift
 OWN_CHECKS := clock_tree hold_cells idle_power slvt_share outline flat_timing scan_shift xcheck
@@ -42,8 +41,8 @@ check_lines = tee $(CHECKS_DIR)/$(1).log | grep --line-buffered '^$(2):'
 # Refuse parasitics older than the final layout, because they then belong to an earlier one.
 own_checks:
 	@for corner in $(CHECK_CORNERS) ; do \
-	  if [ ! $(SIGNOFF_PARASITICS)/$$corner.spef -nt $(FINAL_DEF) ] ; then \
-	    echo "own_checks: FAIL $(SIGNOFF_PARASITICS)/$$corner.spef is missing or older than $(FINAL_DEF)" ; exit 1 ; \
+	  if [ ! $(CHECK_PARASITICS)/$$corner.spef -nt $(FINAL_DEF) ] ; then \
+	    echo "own_checks: FAIL $(CHECK_PARASITICS)/$$corner.spef is missing or older than $(FINAL_DEF)" ; exit 1 ; \
 	  fi ; \
 	done
 	@failed="" ; \
@@ -83,7 +82,7 @@ clock_tree:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0 ; \
 	for mode in $(CHECK_MODES) ; do for corner in $(CHECK_CORNERS) ; do \
-	  MODE=$$mode CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef $(CHECK_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | \
+	  MODE=$$mode CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(CHECK_PARASITICS)/$$corner.spef $(CHECK_OPENROAD) scripts/check_clock_tree.tcl 2>&1 | \
 	    $(call check_lines,clock_tree_$${mode}_$${corner},clock_tree) || status=1 ; \
 	done ; done ; \
 	exit $$status
@@ -91,10 +90,10 @@ clock_tree:
 # Stretch the first leaf net of every clock tree, then add a clock slew limit that no tree meets.
 clock_tree_fault:
 	@mkdir -p $(CHECKS_DIR)/faults
-	python3 scripts/make_bad_inputs.py spef_scale $(SIGNOFF_PARASITICS)/SS.spef $(CHECKS_DIR)/faults/clock_leaf.spef '^clknet_leaf_1__' 300
+	python3 scripts/make_bad_inputs.py spef_scale $(CHECK_PARASITICS)/SS.spef $(CHECKS_DIR)/faults/clock_leaf.spef '^clknet_leaf_1__' 300
 	$(call expect_failure,clock_tree,skew/,MODE=func CORNER=SS DEF=$(FINAL_DEF) SPEF=$(CHECKS_DIR)/faults/clock_leaf.spef $(CHECK_OPENROAD) scripts/check_clock_tree.tcl)
 	{ cat $(FUNC_SDC) ; echo 'set_max_transition 5 -clock_path [all_clocks]' ; } > $(CHECKS_DIR)/faults/clock_slew.sdc
-	$(call expect_failure,clock_tree,slew/,MODE=func CORNER=SS SDC=$(CHECKS_DIR)/faults/clock_slew.sdc DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_PARASITICS)/SS.spef $(CHECK_OPENROAD) scripts/check_clock_tree.tcl)
+	$(call expect_failure,clock_tree,slew/,MODE=func CORNER=SS SDC=$(CHECKS_DIR)/faults/clock_slew.sdc DEF=$(FINAL_DEF) SPEF=$(CHECK_PARASITICS)/SS.spef $(CHECK_OPENROAD) scripts/check_clock_tree.tcl)
 
 # Hold cells
 
@@ -137,7 +136,7 @@ flat_timing:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0 ; \
 	for mode in $(CHECK_MODES) ; do for corner in $(CHECK_CORNERS) ; do \
-	  MODE=$$mode CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef $(CHECK_OPENROAD) scripts/check_flat_timing.tcl 2>&1 | \
+	  MODE=$$mode CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(CHECK_PARASITICS)/$$corner.spef $(CHECK_OPENROAD) scripts/check_flat_timing.tcl 2>&1 | \
 	    $(call check_lines,flat_timing_$${mode}_$${corner},flat_timing) || status=1 ; \
 	done ; done ; \
 	exit $$status
@@ -145,7 +144,7 @@ flat_timing:
 # Slow every wire twentyfold.
 flat_timing_fault:
 	@mkdir -p $(CHECKS_DIR)/faults
-	python3 scripts/make_bad_inputs.py spef_scale $(SIGNOFF_PARASITICS)/SS.spef $(CHECKS_DIR)/faults/slow_wires.spef '.' 20
+	python3 scripts/make_bad_inputs.py spef_scale $(CHECK_PARASITICS)/SS.spef $(CHECKS_DIR)/faults/slow_wires.spef '.' 20
 	$(call expect_failure,flat_timing,setup/func/SS,MODE=func CORNER=SS DEF=$(FINAL_DEF) SPEF=$(CHECKS_DIR)/faults/slow_wires.spef $(CHECK_OPENROAD) scripts/check_flat_timing.tcl)
 
 # Netlist simulation models
@@ -176,12 +175,12 @@ idle_power: $(KIT_CELLS)
 	  python3 scripts/vcd_activity.py $(POWER_DIR)/$$test.vcd power_harness/bench/dut $(POWER_DIR)/$${test}_activity.tcl || status=1 ; \
 	done ; \
 	IDLE_ACTIVITY=$(POWER_DIR)/idle_activity.tcl WORKLOAD_ACTIVITY=$(POWER_DIR)/workload_activity.tcl DEF=$(FINAL_DEF) \
-	  SPEF=$(SIGNOFF_PARASITICS)/TT.spef $(CHECK_OPENROAD) scripts/check_idle_power.tcl 2>&1 | $(call check_lines,idle_power,idle_power) || status=1 ; \
+	  SPEF=$(CHECK_PARASITICS)/TT.spef $(CHECK_OPENROAD) scripts/check_idle_power.tcl 2>&1 | $(call check_lines,idle_power,idle_power) || status=1 ; \
 	exit $$status
 
 # Take the full-load activity for the idle run too.
 idle_power_fault:
-	$(call expect_failure,idle_power,ratio,IDLE_ACTIVITY=$(POWER_DIR)/workload_activity.tcl WORKLOAD_ACTIVITY=$(POWER_DIR)/workload_activity.tcl DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_PARASITICS)/TT.spef $(CHECK_OPENROAD) scripts/check_idle_power.tcl)
+	$(call expect_failure,idle_power,ratio,IDLE_ACTIVITY=$(POWER_DIR)/workload_activity.tcl WORKLOAD_ACTIVITY=$(POWER_DIR)/workload_activity.tcl DEF=$(FINAL_DEF) SPEF=$(CHECK_PARASITICS)/TT.spef $(CHECK_OPENROAD) scripts/check_idle_power.tcl)
 
 # Scan shift
 
