@@ -151,8 +151,9 @@ the last column names the bench run (``+test=NAME``) or the flow run that covers
 Changes during implementation
 -----------------------------
 
-One change to the clock plan was made after the review, during the first sign-off
-runs. It has not been through an outside review.
+Changes to the clock plan were made after the review. D1 came from the first sign-off
+runs. A reading review of the clocking after D1 found no serious fault and raised K1 to
+K3. The fixes for K1 to K3 have not been reviewed again.
 
 .. list-table::
    :header-rows: 1
@@ -171,4 +172,36 @@ runs. It has not been through an outside review.
      - fclk comes from a clock gate on the muxed dclk that passes every other pulse, so
        every fclk edge is a dclk edge in the netlist as in the RTL
      - gate-level runs of every bench run at sign-off; setup and hold of the 2:1 paths
-
+   * - K1
+     - The reset synchronizer outputs rise as soon as a pin falls, and fed the clock gate
+       enables and the divider's phase flop directly. A fall of ``drst_n`` just before a
+       dclk edge changed the divider's enable inside its latch window, so a runt fclk
+       pulse could reach every fclk register and the accumulator clocks. The lane,
+       capture, fitter, FIFO write and shadow register gates had the same fault. No timing
+       check saw it, because the reset pins are timed with hold removed and with a
+       maximum delay that ignores clock latency.
+     - moderate
+     - every gate enable and the divider take a copy of their reset from one flop on a
+       free branch (the fitter's from dclk, since fclk stops in reset), so an enable
+       changes only just after a clock edge; the shadow registers decode their own write
+       for the extra edge at reset exit
+     - the reset-entry bench run at several phases of ``drst_n`` against dclk, on both
+       netlists; the gate-enable paths from the registered copies, timed as ordinary
+       clock-gating paths in sign-off
+   * - K2
+     - The clock gate's simulation model took its enable only when the clock changed,
+       while the cell's latch follows the enable for the whole low phase, so an enable
+       that changed in the low phase was lost in simulation.
+     - moderate
+     - the model also wakes on ``ENA`` and ``SE`` and follows them while the clock is low;
+       the gated clock is still set in the clock's own process, as D1 requires
+     - the reset-entry bench run at several phases of ``drst_n`` against dclk, on both
+       netlists
+   * - K3
+     - The root clock muxes are AND-OR cells and not glitch-free, and no order was given
+       for changing ``scan_mode`` and the clocks between modes.
+     - minor
+     - ``scan_mode`` changes only while both inputs of every root mux are low; the order
+       of stopping and starting the clocks is given in the specification (Clocks, gating
+       and scan)
+     - not simulated, because no bench run toggles sclk; a rule for integration

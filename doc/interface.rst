@@ -332,11 +332,50 @@ While a domain is in reset, its ports accept no transfer:
 - During an hclk reset, ``hreadyout`` is high, ``hresp`` low and ``hrdata`` zero, and no
   transfer is taken.
 
-Reset release. Each reset is synchronized, so its domain leaves reset on the second
-rising edge of its clock after the reset pin rises. The first transfer accepted is the
-one sampled on the third rising edge after the pin rises (for ``drst_n``, a word on
-``wave_*``; for ``hresetn``, an AHB address phase; for ``orst_n``, an ADC word). The
-fclk domain leaves reset two fclk edges after fclk restarts.
+Reset entry. Count rising edges of the domain's clock from the fall of its reset pin,
+edge 1 being the first edge after the fall. A fall within the setup time of an edge
+counts from the next edge.
+
+- Edge 1: the registers on free branches are reset. For ``drst_n``, ``dac_valid`` is low
+  and ``dac_data`` zero after this edge.
+- Edge 2: the domain's clock gates are forced open, and the registers behind them are
+  reset from here on. For ``drst_n``, the divider is shut from this edge, so fclk rises at
+  most once more, on edge 1 if that is an fclk edge, and then stays low.
+
+Reset exit. Count rising edges of the domain's clock from the rise of its reset pin in
+the same way. The sequence is the same for every reset, and ``drst_n`` adds the restart
+of fclk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Domain
+     - fclk (``drst_n`` only)
+   * - 1
+     - in reset
+     - stopped
+   * - 2
+     - in reset, and leaves reset after this edge
+     - stopped
+   * - 3
+     - takes its first transfer (for ``drst_n``, a word on ``wave_*``; for ``hresetn``, an
+       AHB address phase); clock gates forced open for the last time
+     - stopped
+   * - 4
+     - clock gates follow their enables
+     - first fclk edge, fclk domain in reset
+   * - 6
+     -
+     - second fclk edge, fclk domain leaves reset after it
+   * - 8
+     -
+     - first fclk edge at which the fitter runs
+
+From edge 4, fclk rises on every second dclk edge. After ``orst_n``, the FIFO takes ADC
+words again from edge 4 on, once the capture enable has passed its synchronizer. Which
+word is the first is not visible at the ports, because capture realigns after an oclk
+reset.
 
 A reset of one domain alone leaves every handshake idle on both sides:
 

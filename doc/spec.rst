@@ -303,15 +303,32 @@ Resets
 
 There are three reset inputs, all active low and asynchronous at the pins: ``drst_n``
 resets the dclk and fclk domains, ``orst_n`` the oclk domain and ``hresetn`` the hclk
-domain. Each is synchronized to its clocks, asserted at once and released on the
-second edge of the clock. Functional flip-flops have synchronous resets, and every
-clock gate is forced open while its domain is in reset, so that the reset reaches
-every register. The divider gate that makes fclk is shut while ``drst`` is asserted,
-and the fclk domain leaves reset two fclk edges after fclk restarts.
+domain. Each is synchronized to its clocks, asserted at once and released through two
+flip-flops. Functional flip-flops have synchronous resets, because the kit's scan
+flip-flop has no asynchronous reset.
 
-The minimum lengths are set by the slowest clock that must see each reset, plus the
-handshakes that must return to idle on the other side. They are given with the other
-reset rules in the interface specification.
+Every clock gate is forced open while its domain is in reset, so that the reset reaches
+every register behind it. A synchronizer output rises at any point of the clock cycle,
+and an enable that changes while the gate's latch closes can send a runt pulse down the
+branch. Each gate is therefore forced by a copy of its reset registered on a free
+branch, so that its enable changes only just after a clock edge. The copy is a single
+flip-flop, because only the assertion is asynchronous and the clock-gating path leaves
+it most of a cycle to settle. It lags the reset by one edge on both sides, so a gate is
+forced one edge after its reset rises and stays forced for one edge after the reset
+falls. The logic behind a gate must accept that extra edge, and for this reason the
+shadow registers decode their own write. The FIFO write side takes one entry with its
+valid bit clear at that edge, which the alignment after an oclk reset absorbs.
+
+The divider gate that makes fclk takes the same copy of ``drst``. It shuts one dclk
+edge after ``drst`` rises and opens on the first dclk edge after the copy falls, and the
+fclk domain leaves reset two fclk edges after that restart. The fitter gate is forced
+by a copy of ``frst`` registered on dclk rather than fclk, because fclk stands still
+during the reset and a copy on fclk would force the gate one fclk edge late. Every fclk
+edge is a dclk edge, so this copy changes only just after an fclk edge or while fclk
+is low.
+
+The minimum lengths and the sequence at the ports, edge by edge, are given with the
+other reset rules in the interface specification.
 
 Clocks, gating and scan
 -----------------------
@@ -327,8 +344,8 @@ Clocks, gating and scan
      - east pin, trunk to the die centre, scan mux with sclk
      - lanes, banks and output register (a valid word in flight or a table access pending);
        capture read side (capture enabled)
-     - input register, gate enables, divider, reset synchronizers, commit receivers,
-       active configuration, table bus, status synchronizers
+     - input register, gate enables, divider, reset synchronizers and their copies,
+       commit receivers, active configuration, table bus, status synchronizers
    * - fclk, 740 MHz
      - divide-by-2 of the muxed dclk at the centre (a clock gate that passes every other
        dclk pulse, so fclk is high for half a dclk period), scan mux with sclk after it
@@ -357,6 +374,15 @@ path.
 
 In scan shift (mode ``shift``), ``scan_mode`` selects sclk at every root, ``scan_en``
 holds every branch clock gate open, and the reset synchronizer outputs are held inactive.
+
+The root muxes are AND-OR cells and are not glitch-free. A change of ``scan_mode`` while
+either input of a mux is high cuts the pulse on that input short or adds a pulse, so
+``scan_mode`` must change only while both inputs of every root mux are low. To enter
+shift mode, stop dclk, oclk and hclk low (fclk then stays low), hold sclk low, raise
+``scan_mode`` and ``scan_en``, and then start sclk. To leave it, stop sclk low, lower
+``scan_en`` and ``scan_mode``, and then start the functional clocks. A clock must never be
+stopped high.
+
 Sixteen chains of at most about 1,000 flops each are ordered by clock tree, with a
 lockup latch wherever a chain passes from one tree to another. No chain ends on a
 synchronizer's first stage. ``scan_out`` is tied low in the RTL and rewired when the

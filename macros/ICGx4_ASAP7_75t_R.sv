@@ -10,12 +10,12 @@ module ICGx4_ASAP7_75t_R (
   logic open_state;
 
   // Follow the clock in one process
-  // The cell's latch is open while the clock is low, so the enable is taken as the clock falls. The
-  // gated clock is set with blocking assignments in the same process as the clock edge, so that the
-  // registers behind the gate see their edge before any register of the free clock has updated, as in
-  // the cell. A continuous assignment from a separately updated state let the simulator order the
-  // gated edge after those updates.
-  always @(CLK) begin
+  // The cell's latch is open while the clock is low, so the process also wakes on ENA and SE and
+  // takes them for as long as the clock stays low. The gated clock is set with blocking assignments
+  // in the same process as the clock edge, so that the registers behind the gate see their edge
+  // before any register of the free clock has updated, as in the cell. A continuous assignment from
+  // a separately updated state let the simulator order the gated edge after those updates.
+  always @(CLK or ENA or SE) begin
     if (!CLK) begin
       open_state = ENA | SE;
     end

@@ -405,10 +405,12 @@ module ahb_regs #(
   end
 
   // Write the shadow registers
+  // The bank decodes the write itself, because its gate stays open for one edge after hrst is
+  // released and would otherwise load hwdata there.
   logic shadow_write;
 
   assign shadow_write = data_write & (data_index >= RegCtrl) & (data_index <= RegStepmax);
-  assign hreg_clk_en = shadow_write | hrst;
+  assign hreg_clk_en = shadow_write;
 
   always_ff @(posedge hclk_regs) begin
     if (hrst) begin
@@ -421,7 +423,7 @@ module ahb_regs #(
       sh_adc_pick <= 2'd0;
       sh_energy_floor <= 25'd0;
       sh_step_max <= 16'd0;
-    end else begin
+    end else if (shadow_write) begin
       case (data_index)
         RegCtrl: begin
           sh_corr_en <= hwdata[0];

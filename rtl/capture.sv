@@ -108,7 +108,7 @@ module capture #(
     .q   (cap_en_oclk)
   );
 
-  assign ocap_clk_en = cap_en_oclk | orst;
+  assign ocap_clk_en = cap_en_oclk;
 
   // Asynchronous FIFO
   cap_fifo u_fifo (

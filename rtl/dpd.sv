@@ -165,9 +165,7 @@ module dpd #(
     end
   end
 
-  // Each gate stays open while its domain is in reset, so that the synchronous resets behind
-  // it take effect.
-  assign lane_clk_en = s0_valid | (|valid_pipe) | bus_busy | drst;
+  assign lane_clk_en = s0_valid | (|valid_pipe) | bus_busy;
 
   // Configuration and AHB
   logic        commit_req;
@@ -434,7 +432,7 @@ module dpd #(
     .block_gray   (block_gray)
   );
 
-  assign fit_clk_en = fit_en | fit_busy | frst;
+  assign fit_clk_en = fit_en | fit_busy;
 
   // Capture
   capture #(
@@ -474,7 +472,7 @@ module dpd #(
     .snap_cur       (snap_cur)
   );
 
-  assign cap_clk_en = cap_en | drst;
+  assign cap_clk_en = cap_en;
 
   // Tie off the scan outputs until the chains are stitched
   assign scan_out = 16'h0000;
