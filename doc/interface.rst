@@ -264,6 +264,11 @@ edge of ``wave_hold`` the outcome depends on the dclk cycle of the decision, whi
 fixed relative to hclk. An access in the cycle in which apply starts either completes
 before apply's first access or is refused.
 
+The number of wait states of a table access is not defined. It depends on the phase of
+dclk against hclk and on the state of the dclk side when the request arrives, and only
+its bound of 24 hclk cycles is part of this specification. A read that is refused when
+apply starts can therefore end a cycle earlier or later than another refused read.
+
 Pair snapshot
 ~~~~~~~~~~~~~
 
