@@ -1,7 +1,7 @@
 # Zeolite-DPD, the whole block as one level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 109000                     # planned 82,000; the size check allows 1.5 times this
+cells = 53500                      # about 40,000 at eight lanes; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 3.0
@@ -103,3 +103,8 @@ max = 11
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at the starting utilization of 63%, 2.2:1, with the 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 21000
