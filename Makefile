@@ -29,7 +29,7 @@ $(FLOW_DIR)/synth.v: $(RTL_FILES) $(FUNC_SDC) $(FLOW_SETTINGS) tools/synth.tcl
 	@mkdir -p $(FLOW_DIR)
 	$(call synthesize,$@,$(FLOW_DIR),$(RTL_FILES)) 2>&1 | tee $(FLOW_DIR)/synth.log
 
-$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v $(FUNC_SDC) $(FLOW_SETTINGS) flow/floorplan.tcl
+$(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def &: $(FLOW_DIR)/synth.v $(FUNC_SDC) $(FLOW_SETTINGS) flow/floorplan.tcl
 	$(call run_layout,flow/floorplan.tcl) 2>&1 | tee $(FLOW_DIR)/floorplan.log
 
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_SETTINGS) flow/scan_swap.tcl
@@ -60,6 +60,7 @@ clean_flow:
 SIGNOFF_CONFIG := signoff/dpd.toml
 SIGNOFF_DIR := build/signoff
 PLACED_DEF := $(FLOW_DIR)/place.def
+FLOORPLAN_DEF := $(FLOW_DIR)/floorplan.def
 
 .PHONY: bench mutants coverage early check_floorplan check_floorplan_fault check_route check_route_fault ci
 
@@ -76,12 +77,12 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
 
 check_floorplan: $(PLACED_DEF)
-	DEF=$(PLACED_DEF) openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep '^check_floorplan' | tee $(FLOW_DIR)/check_floorplan.txt
+	START_DEF=$(FLOORPLAN_DEF) DEF=$(PLACED_DEF) openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep '^check_floorplan' | tee $(FLOW_DIR)/check_floorplan.txt
 
 # Turn one west bank to face away from its lane in a copy of the placed DEF, and expect the check to fail.
 check_floorplan_fault: $(PLACED_DEF)
 	scripts/make_bad_def.sh $(PLACED_DEF) $(FLOW_DIR)/bad_orient.def
-	if DEF=$(FLOW_DIR)/bad_orient.def openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep '^check_floorplan' ; then \
+	if START_DEF=$(FLOORPLAN_DEF) DEF=$(FLOW_DIR)/bad_orient.def openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep '^check_floorplan' ; then \
 	  echo "check_floorplan_fault: the check passed a bad floorplan" ; exit 1 ; \
 	else echo "check_floorplan_fault: the check failed the bad floorplan, as it must" ; fi
 

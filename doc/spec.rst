@@ -391,29 +391,47 @@ chains are stitched.
 Floorplan
 ---------
 
-The outline is a rectangle of about 2.2:1 with the long side east-west, sized from the
-first synthesis at 63% starting utilization. The waveform enters on the west edge and
-leaves on the east edge, so the lanes lie side by side from west to east, and every
-bus runs east-west through the band between the macro rows.
+The outline is a rectangle of 2.2:1 with the long side east-west, sized at 63% starting
+utilization from the synthesized cells (about 5,960 um2) and the macros (6,742 um2). That
+gives a core of 210.87 x 95.85 um and, with the 1.08 um margin, a die of 213.03 x
+98.01 um (20,879 um2). The waveform enters on the west edge and leaves on the east edge,
+so the lanes lie side by side from west to east, and every bus runs east-west through
+the band between the macro rows.
 
 - Table banks stand in two rows along the north and south core edges, even banks
   north and odd banks south. Lanes 0 to 3 take the west part and lanes 4 to 7 the east
-  part, each lane a column about 23 um wide with its two banks vertically aligned.
+  part, each lane a column 20.18 um wide with its two banks vertically aligned.
   Macro pins (horizontal M4 on one edge) face the lane's own logic. Every macro stands
   a whole number of sites and of M3 and M5 tracks (a 0.432 um grid) from the core edge,
   so that all of them meet the vertical tracks alike at their pins.
-- A central column of 40 to 60 um between lanes 3 and 4 holds the four accumulator
-  macros as two back-to-back pairs facing pin channels near the south edge, the
-  fitter and capture above them near the ADC pins, the AHB block near the north pins,
-  and the clock roots.
-- The band between the macro rows carries the input and output buses.
+- Each macro has its pins on one vertical edge, so only that edge gets a wide halo
+  (2 um, cut from the rows) and a 1.5 um strip beyond it that global placement leaves
+  to the hold buffers of the macro inputs. The other three edges keep one row (0.27 um).
+  Two 42 um bank rows then leave a band of 95.85 - 2 x 42 - 2 x 0.27 = 11.31 um.
+- A central column of 49.44 um between lanes 3 and 4 holds the four accumulator macros
+  as two back-to-back pairs on the south edge, the fitter and capture above them near
+  the ADC pins, the AHB block near the north pins, and the clock roots. The pairs face
+  three pin channels. The middle channel serves two macros and is 8 um wide, the outer
+  ones 4 um, so the column is 4 x 8.36 + 16 um.
+- The band carries both 128-bit sample buses and the table bus. During global placement
+  its cells are held to 60% density, below the rest of the core, so that M2 and M4 keep
+  tracks for the buses.
+- The west and east pins (131 each) stand on M6 over a 26 um window centred on the band.
+  At the pin placer's spacing of two M6 tracks (0.128 um) they need 16.8 um, more than
+  the band, and the macros block only M1 to M4, so the window reaches over the first
+  7 um of each bank row.
 - The output register sits far enough inside the east edge that its wire meets the
   DAC's 40 ps hold at the fast corner without a chain of delay cells.
 - Power: M1 rails, M5 and M6 straps over cells and macros, M7 straps, and an M8/M9
   mesh with block pins on M9. Signals stay on M1 to M7.
 
-Two macro rows need an outline of about 100 um or more, which holds for 6 to 8 lanes.
-Below that, one row of back-to-back bank pairs along the north edge is used.
+Global routing holds back a quarter of the tracks on M2 to M4, which carry the pin
+access and most vias, and a tenth on M5 to M7.
+
+Two macro rows need a core at least 2 x 42 + 2 x 0.27 + 8 um (the least band) = 92.5 um
+tall. At 8 lanes the 63% outline is taller than that. At 6 and 7 lanes the core is raised
+to that height and starts below 63%. Below 6 lanes, one row of back-to-back bank pairs
+along the north edge is used.
 
 Budgets
 -------

@@ -24,7 +24,9 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance viola
   $setup_slack $hold_slack $slew_violations $capacitance_violations]
 
 # Keep the routed database when nothing fails
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_violations == 0 && $capacitance_violations == 0} {
+# Hold is held to the flow's hold margin, because the flow's timing in one multi-scene session reads shift
+# hold up to about 2.3 ps better than sign-off, which times each corner alone.
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_violations == 0 && $capacitance_violations == 0} {
   puts "eco: nothing to fix, the routed database is kept"
   write_db $build_dir/eco.odb
   exit
@@ -58,7 +60,7 @@ if {$slew_violations > 0 || $capacitance_violations > 0} {
 if {$setup_slack < 0} {
   repair_timing -setup
 }
-if {[sta::worst_slack -min] < 0} {
+if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }
 

@@ -86,14 +86,16 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, utilization [format %.1f $utilization]%"
 
 # Split the width into lane columns and the centre column
-# The centre column takes its share of the cell area, and at least the two accumulator pairs with three pin channels.
-set centre_least [expr {4 * $accumulator_width + 3 * $channel_min}]
+# The centre column takes its share of the cell area, and at least the two accumulator pairs with their pin
+# channels. The middle channel serves the pins of two macros and the outer ones one each, so the middle
+# channel counts twice.
+set centre_least [expr {4 * $accumulator_width + 4 * $channel_min}]
 set centre_width [expr {$core_width * ($shared_area + 4 * $accumulator_width * $accumulator_height) / ($cell_area + $macro_area)}]
 set centre_width [expr {max($centre_width, $centre_least)}]
 set lane_width [expr {($core_width - $centre_width) / $lanes}]
 set west_lanes [expr {($lanes + 1) / 2}]
 set banks_across [expr {$two_rows ? 1 : 2}]
-if {$lane_width < $banks_across * $bank_width + $macro_halo + $channel_min} {
+if {$lane_width < $banks_across * $bank_width + $pin_halo + $channel_min} {
   error "floorplan: lane columns of [format %.1f $lane_width] um are too narrow for $banks_across banks and their pins"
 }
 puts "floorplan: lane columns [format %.2f $lane_width] um, centre column [format %.2f $centre_width] um"
@@ -131,13 +133,14 @@ foreach inst $table_banks {
 }
 
 # Place the accumulators
-# Two back-to-back pairs sit on the south edge of the centre column, each macro facing a pin channel.
+# Two back-to-back pairs sit on the south edge of the centre column, each macro facing a pin channel. The
+# middle channel, which two macros face, is twice as wide as the outer ones.
 set centre_x [expr {$core_x + $west_lanes * $lane_width}]
-set channel [expr {($centre_width - 4 * $accumulator_width) / 3}]
+set channel [expr {($centre_width - 4 * $accumulator_width) / 4}]
 set slot 0
 foreach name [lsort -dictionary [lmap inst $accumulators { $inst getName }]] {
   set pair [expr {$slot / 2}]
-  set x [expr {$centre_x + ($pair + 1) * $channel + $slot * $accumulator_width}]
+  set x [expr {$centre_x + (2 * $pair + 1) * $channel + $slot * $accumulator_width}]
   set orient [expr {$slot % 2 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $core_y] -orientation $orient
   incr slot
@@ -188,17 +191,48 @@ foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - 
 }
 
 # Reserve the pin sides of the macros
-# A soft blockage beyond the halo on each pin edge keeps global placement off it, so that legalization can
-# later put the hold buffers of the macro inputs there.
+# Every macro has its pins on one vertical edge. The rows are cut back from that edge by the pin halo, which
+# keeps cells off the router's pin access, and a soft blockage beyond it keeps global placement off, so that
+# legalization can later put the hold buffers of the macro inputs there. The other three edges keep only the
+# row halo that the tap placement cuts.
+proc cut_rows {block x1 y1 x2 y2} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y2 || [$box yMax] <= $y1 || [$box xMin] >= $x2 || [$box xMax] <= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    lassign [$row getOrigin] x y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set west_sites [expr {($x1 - $x) / $step}]
+    set east_x [expr {$x + (($x2 - $x + $step - 1) / $step) * $step}]
+    set east_sites [expr {([$box xMax] - $east_x) / $step}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $x $y $orient HORIZONTAL $west_sites $step
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_x $y $orient HORIZONTAL $east_sites $step
+    }
+  }
+}
+
 foreach inst [concat $table_banks $accumulators] {
   set box [$inst getBBox]
   set orient [$inst getOrient]
-  set halo [expr {round($macro_halo * $dbu)}]
+  set halo [expr {round($pin_halo * $dbu)}]
   set strip [expr {round($pin_strip * $dbu)}]
+  set row_halo [expr {round($macro_halo * $dbu)}]
+  set y1 [expr {[$box yMin] - $row_halo}]
+  set y2 [expr {[$box yMax] + $row_halo}]
   if {$orient in {R0 MX}} {
+    cut_rows $block [expr {[$box xMin] - $halo}] $y1 [$box xMin] $y2
     set x1 [expr {[$box xMin] - $halo - $strip}]
     set x2 [expr {[$box xMin] - $halo}]
   } else {
+    cut_rows $block [$box xMax] $y1 [expr {[$box xMax] + $halo}] $y2
     set x1 [expr {[$box xMax] + $halo}]
     set x2 [expr {[$box xMax] + $halo + $strip}]
   }
@@ -226,10 +260,14 @@ set east_ports [get_ports {dac_data[*] dac_valid dclk drst_n}]
 set south_ports [get_ports {adc_data[*] adc_valid oclk orst_n}]
 set north_ports [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready
   hrdata[*] hreadyout hresp hclk hresetn sclk scan_mode scan_en scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $west_ports -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names $east_ports -region right:$band_low-$band_high
+set band_centre [expr {($band_low + $band_high) / 2}]
+set side_low [expr {$band_centre - $side_window / 2}]
+set side_high [expr {$band_centre + $side_window / 2}]
+set_io_pin_constraint -pin_names $west_ports -region left:$side_low-$side_high
+set_io_pin_constraint -pin_names $east_ports -region right:$side_low-$side_high
 set_io_pin_constraint -pin_names $south_ports -region bottom:$centre_low-$centre_high
 set_io_pin_constraint -pin_names $north_ports -region top:$centre_low-$centre_high
+
 set_io_pin_constraint -pin_names [get_ports {wave_data[*]}] -group -order
 set_io_pin_constraint -pin_names [get_ports {dac_data[*]}] -group -order
 set_io_pin_constraint -pin_names [get_ports {adc_data[*]}] -group -order
@@ -238,3 +276,4 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 # Report and save
 puts "floorplan: [llength [$block getBTerms]] pins, macros placed: [llength $table_banks] banks, [llength $accumulators] accumulators"
 write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

@@ -14,7 +14,9 @@ source $platform_dir/setRC.tcl
 # well under a quarter of the cells.
 set_dont_use [concat $dont_use_cells $slvt_cells]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Estimate wires of the global placement
 estimate_parasitics -placement

@@ -33,7 +33,9 @@ puts "route: $renamed nets renamed apart from their instances"
 
 # Global route
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 file delete -force $build_dir/route_congestion.rpt
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 
@@ -85,27 +87,62 @@ set violations [count_route_violations $build_dir/route_drc.rpt]
 # Route the nets with violations again
 # Their wires are taken out and routed once more from the global routes, with the rest of the layout in
 # place. The first run stops where its count no longer falls, and a net routed anew around finished
-# neighbours often finds another way to its pin.
-if {$violations > 0} {
+# neighbours often finds another way to its pin. Where that is not enough, the second round also takes out
+# every net with a pin within 3 um of a violation, so that a row of neighbouring macro pins is reached afresh.
+proc violation_nets {block report reach} {
   set names {}
-  set channel [open $build_dir/route_drc.rpt]
+  set boxes {}
+  set channel [open $report]
   while {[gets $channel line] >= 0} {
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      lappend names $name
+      lappend names [string map {\\ {}} $name]
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
     }
   }
   close $channel
+  if {$reach > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach box $boxes {
+      lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+      foreach inst [$block getInsts] {
+        set ibox [$inst getBBox]
+        if {[$ibox xMax] < $x1 || [$ibox xMin] > $x2 || [$ibox yMax] < $y1 || [$ibox yMin] > $y2} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL"} {
+            continue
+          }
+          lassign [$iterm getAvgXY] found x y
+          if {!$found || ($x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2)} {
+            lappend names [$net getName]
+          }
+        }
+      }
+    }
+  }
   set rerouted 0
   foreach name [lsort -unique $names] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
       continue
     }
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
+  return $rerouted
+}
+
+foreach reach {0 3.0} {
+  if {$violations == 0} {
+    break
+  }
+  set rerouted [violation_nets $block $build_dir/route_drc.rpt $reach]
   puts "route: $violations violations, routing $rerouted nets again"
-  file rename -force $build_dir/route_drc.rpt $build_dir/route_drc_first.rpt
+  file rename -force $build_dir/route_drc.rpt $build_dir/route_drc_round[expr {int($reach)}].rpt
   detailed_route -output_drc $build_dir/route_drc.rpt \
     -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
   set violations [count_route_violations $build_dir/route_drc.rpt]

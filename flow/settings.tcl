@@ -48,15 +48,18 @@ set slvt_cells {*_ASAP7_75t_SL}
 set core_utilization 0.63
 set aspect_ratio [expr {1.0 / 2.2}]
 set core_margin 1.08
-set macro_halo 2.0
-set band_min 16.0
+set macro_halo 0.27
+set pin_halo 2.0
+set band_min 8.0
 set channel_min 4.0
 set pin_strip 1.5
+set band_density 60
 set macro_grid 0.432
 set site_name asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set pin_hor_layer M4
+set pin_hor_layer M6
+set side_window 26.0
 set pin_ver_layer M5
 
 # Scan
@@ -71,7 +74,10 @@ set place_padding 1
 set min_route_layer M2
 set max_route_layer M7
 set min_clock_layer M4
-set route_adjustment 0.25
+# Routing capacity held back for detailed routing, by layer
+# M2 to M4 carry the cells' and macros' pin access and most vias, so they keep a quarter of their tracks in
+# reserve. M5 to M7 hold long wires with few vias and keep a tenth.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.10 M7 0.10}
 
 # Scan chains
 # Each clock branch is named by the instance that drives it, in the order in which the chains pass them.

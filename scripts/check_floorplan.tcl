@@ -54,25 +54,51 @@ set ratio [expr {$core_width / $core_height}]
 judge outline [expr {abs($ratio - 2.2) <= 0.15}] [format "core %.1f x %.1f um, %.2f:1 east-west (2.2:1)" $core_width $core_height $ratio]
 
 # Utilization
-# Count cells and macros over the core, taps and fill aside, against the starting target of the settings.
-set cell_area 0.0
-set macro_area 0.0
+# The starting utilization counts the synthesized cells and the macros of the floorplan's DEF over the core,
+# taps aside. Placement adds scan flops, buffers and the clock trees, so the placed figure is only reported.
+proc count_area {block dbu} {
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match TAPCELL* [$master getName]] && ![$master isFiller]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  return [list $cell_area $macro_area]
+}
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
   } elseif {![string match TAPCELL* [$master getName]] && ![$master isFiller]} {
-    set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
   }
 }
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-judge utilization [expr {abs($utilization - $core_utilization) <= 0.05}] \
-  [format "%.1f%% placed against %.0f%% at the start" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+lassign [count_area $block $dbu] cell_area macro_area
+set placed [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {![info exists ::env(START_DEF)] || ![file exists $::env(START_DEF)]} {
+  judge utilization 0 "no floorplan DEF to read the starting utilization from (set START_DEF)"
+} else {
+  set start_db [odb::dbDatabase_create]
+  odb::read_lef $start_db $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    odb::read_lef $start_db $lef
+  }
+  set start_chip [odb::read_def [$start_db getTech] $::env(START_DEF)]
+  set start_block [$start_chip getBlock]
+  lassign [count_area $start_block $dbu] start_cells start_macros
+  set start_core [$start_block getCoreArea]
+  set start [expr {($start_cells + $start_macros) * $dbu * $dbu / double([$start_core dx]) / [$start_core dy]}]
+  judge utilization [expr {abs($start - $core_utilization) <= 0.01}] \
+    [format "%.1f%% at the start against %.0f%% (%.1f%% placed)" [expr {100 * $start}] \
+    [expr {100 * $core_utilization}] [expr {100 * $placed}]]
+}
 
 # Macros
 # Every macro stands in R0, MY, MX or R180, inside the core, with its pin edge toward its own logic: the
@@ -110,21 +136,30 @@ judge macro_orientation [expr {[llength $bad_orient] == 0}] [expr {[llength $bad
 judge macro_pins [expr {[llength $bad_face] == 0}] [expr {[llength $bad_face] ? "facing away: [join $bad_face {, }]" : "every bank faces its lane"}]
 
 # Keep-outs
-# No standard cell overlaps a macro or its halo.
+# No standard cell overlaps a macro, its row halo, or the wider halo on its pin edge. Table banks and
+# accumulators in R0 and MX have their pins on the west edge, in MY and R180 on the east edge.
 set halo [expr {round($macro_halo * $dbu)}]
+set pin_side [expr {round($pin_halo * $dbu)}]
 set intruders 0
 foreach inst $cells {
   set box [$inst getBBox]
   foreach macro $macros {
     set mbox [$macro getBBox]
-    if {[$box xMax] > [$mbox xMin] - $halo && [$box xMin] < [$mbox xMax] + $halo &&
+    set west $halo
+    set east $halo
+    if {[$macro getOrient] in {R0 MX}} {
+      set west $pin_side
+    } else {
+      set east $pin_side
+    }
+    if {[$box xMax] > [$mbox xMin] - $west && [$box xMin] < [$mbox xMax] + $east &&
         [$box yMax] > [$mbox yMin] - $halo && [$box yMin] < [$mbox yMax] + $halo} {
       incr intruders
       break
     }
   }
 }
-judge keepouts [expr {$intruders == 0}] "$intruders cells inside a macro halo of $macro_halo um"
+judge keepouts [expr {$intruders == 0}] "$intruders cells inside a macro halo ($macro_halo um, $pin_halo um on the pin edge)"
 
 # Pin sides
 set rules {
