@@ -325,8 +325,13 @@ module dpd_tb;
     // Reset tracking: a domain leaves reset on the second edge after its pin rises
     int drst_edges = 0;
     bit dclk_in_reset = 1'b1;
+    longint release_cycle = 0;
+    longint first_word_cycle = -1;
+    bit first_word_out = 1'b0;
     int hrst_edges = 0;
     bit hclk_in_reset = 1'b1;
+    int orst_edges = 0;
+    bit oclk_in_reset = 1'b1;
     bit outputs_checked = 1'b0;
 
     // Waveform stimulus
@@ -425,6 +430,8 @@ module dpd_tb;
       bit [127:0] expected;
       bit [127:0] alternate;
       bit ambiguous;
+      int window;
+      bit reverse;
       bit direct;
       bit [127:0] direct_expected;
     } expectation_t;
@@ -445,7 +452,9 @@ module dpd_tb;
     bit active_corr = 1'b0;
     bit corr_window = 1'b0;
     bit corr_next = 1'b0;
-    bit corr_switched = 1'b0;
+    bit corr_reverse = 1'b0;
+    int commit_windows = 0;
+    int switched_window = -1;
 
     // Per-sample history: intended code, corrected flag (2 while unknown), emitted code
     bit [13:0] intended [HISTORY];
@@ -485,6 +494,8 @@ module dpd_tb;
       entry.expected = dac_word(table_model, vif.wave_data, 1'b1, vif.wave_hold, active_corr, last_code, lanes);
       entry.ambiguous = 1'b0;
       entry.alternate = entry.expected;
+      entry.window = commit_windows;
+      entry.reverse = corr_reverse;
       if (corr_window && corr_next != active_corr) begin
         entry.alternate = dac_word(table_model, vif.wave_data, 1'b1, vif.wave_hold, corr_next, last_code, lanes);
         entry.ambiguous = entry.alternate != entry.expected;
@@ -501,6 +512,12 @@ module dpd_tb;
         if (!vif.drst_n) drst_edges = 0;
         else if (drst_edges < 1000) drst_edges++;
         dclk_in_reset = !vif.drst_n || drst_edges <= 2;
+
+        // Note the release and the first word that the domain takes after it
+        release_cycle = (drst_edges == 1) ? dcycle : release_cycle;
+        first_word_cycle = (drst_edges == 3) ? (vif.wave_valid ? dcycle : -1) : first_word_cycle;
+        first_word_out = (drst_edges == 3) ? 1'b0 : first_word_out;
+
         if (dclk_in_reset) begin
           flush_pipeline();
           for (int lane = 0; lane < 8; lane++) corrected[history_index(8 * dcycle + lane)] = 2'd0;
@@ -551,9 +568,11 @@ module dpd_tb;
           end
           fail($sformatf("dac_data of cycle %0d is %h, expected %h", entry.cycle, seen, entry.expected));
         end
+        // Check that the words of one commit window change CORR_EN once
+        // Words of the previous window can still be in the pipeline when the next commit opens its own.
         if (entry.ambiguous) begin
-          if (match_alternate && !match_expected) corr_switched = 1'b1;
-          else if (match_expected && corr_switched) fail("CORR_EN change went back after a word used it");
+          if (match_alternate != entry.reverse) switched_window = entry.window;
+          else if (switched_window == entry.window) fail("CORR_EN change went back after a word used it");
         end
         if (entry.direct && seen !== entry.direct_expected) begin
           fail($sformatf("directed word of cycle %0d is %h, expected %h", entry.cycle, seen,
@@ -561,6 +580,7 @@ module dpd_tb;
         end
         samples_checked++;
         valid_words_out++;
+        first_word_out = first_word_out || entry.cycle == first_word_cycle;
       end else begin
         if (vif.dac_valid !== 1'b0) fail("dac_valid unknown");
         if (in_flight.size() > 0 && in_flight[0].cycle + LATENCY <= dcycle) begin
@@ -679,6 +699,15 @@ module dpd_tb;
         if (!vif.hresetn) hrst_edges = 0;
         else if (hrst_edges < 1000) hrst_edges++;
         hclk_in_reset = !vif.hresetn || hrst_edges <= 2;
+      end
+    endtask
+
+    task oclk_rise_loop();
+      forever begin
+        @(posedge vif.oclk);
+        if (!vif.orst_n) orst_edges = 0;
+        else if (orst_edges < 1000) orst_edges++;
+        oclk_in_reset = !vif.orst_n || orst_edges <= 2;
       end
     endtask
 
@@ -843,10 +872,17 @@ module dpd_tb;
       shadow_stepmax = stepmax;
     endtask
 
+    // A commit cut by hresetn may have taken effect or not, so its window stays open until the next
+    // commit. If that commit restores the old CORR_EN, the cut value can only come first in its window.
     task commit_transfer(output ahb_result_t result);
       bit [31:0] ignored;
-      corr_next = shadow_ctrl[CORR_EN];
-      corr_switched = 1'b0;
+      bit corr_value;
+      bit cut_pending;
+      corr_value = shadow_ctrl[CORR_EN];
+      cut_pending = corr_window && corr_next != active_corr;
+      corr_reverse = cut_pending && corr_value == active_corr;
+      if (!cut_pending) corr_next = corr_value;
+      commit_windows++;
       corr_window = 1'b1;
       ahb_transfer(1'b1, COMMIT_ADDRESS, 3'd2, 32'h1, ignored, result);
       if (result == AHB_OKAY) begin
@@ -854,9 +890,10 @@ module dpd_tb;
         active_capcfg = shadow_capcfg;
         active_floor = shadow_floor;
         active_stepmax = shadow_stepmax;
-        active_corr = corr_next;
+        active_corr = corr_value;
       end
-      corr_window = 1'b0;
+      corr_window = result == AHB_ABORT;
+      corr_reverse = corr_reverse && corr_window;
     endtask
 
     task commit();
@@ -981,6 +1018,15 @@ module dpd_tb;
       while (dclk_in_reset) @(posedge vif.dclk);
       while (hclk_in_reset) @(posedge vif.hclk);
       wait_dclk(4);
+    endtask
+
+    // Wait until DCLK_RESET and OCLK_RESET may be read as clear
+    // Each bit can reach STATUS three hclk cycles after its domain leaves reset. DCLK_RESET also covers
+    // the fclk domain, which leaves reset four dclk cycles after the dclk domain.
+    task wait_status_out_of_reset();
+      wait_out_of_reset();
+      while (oclk_in_reset) @(posedge vif.oclk);
+      wait_hclk(3);
     endtask
 
     // Power-up: every pin falls after time zero, so that each reset has an edge to act on
@@ -1933,6 +1979,7 @@ module dpd_tb;
           wait_hclk(8);
           read_status(status);
           active_corr = status[FIT_BUSY];
+          corr_window = 1'b0;
           hold_off();
           wait_dclk(40);
           hold_on();
@@ -2058,7 +2105,7 @@ module dpd_tb;
       bit [31:0] data;
       longint delta;
       bit both;
-      wait_out_of_reset();
+      wait_status_out_of_reset();
       hold_on();
       read_register(STATUS_ADDRESS, data);
       if (data[DCLK_RESET] || data[OCLK_RESET]) fail($sformatf("STATUS %h after the reset", data));
@@ -2087,7 +2134,116 @@ module dpd_tb;
       write_register(EVENTS_ADDRESS, 32'h7);
     endtask
 
-    // Run 9: every reset at its minimum length, alone and together, from a random state
+    // Reset entry at each phase of dclk
+    // Each entry is timed from exit edge 1 of the last dclk reset. fclk rises on exit edges 4, 6 and
+    // so on, so an odd count from exit edge 1 to entry edge 1 puts an fclk edge on entry edge 1, and
+    // an even count does not. The hold is exactly the minimum length, so the release falls at the
+    // same phase of dclk as the entry.
+    localparam int ENTRY_CYCLES = 600;
+
+    longint entry_anchor = 0;
+    int entries = 0;
+
+    task drst_at_phase(longint phase_ps, bit fclk_edge, bit quiet_release, crossing_t kind);
+      ahb_result_t result;
+      bit [31:0] status;
+      bit [31:0] cleared;
+      bit [31:0] value;
+      int bank;
+      int address;
+      longint target;
+      string position;
+      string release_kind;
+      string fclk_state;
+      bank = random_range(0, 0, 1);
+      address = random_range(0, 0, 255);
+      value = ~word(table_model, bank, address);
+      position = (phase_ps < dclk_half_ps) ? "high" : "low";
+      release_kind = quiet_release ? "quiet" : "busy";
+      fclk_state = fclk_edge ? "an fclk edge" : "no fclk edge";
+      wait_status(FIT_ACCUM, 1'b1, 400, "FIT_ACCUM before the reset");
+      target = entry_anchor + ENTRY_CYCLES + (fclk_edge ? 0 : 1);
+      if (dcycle >= target) fail($sformatf("the checks after the last reset ran past cycle %0d", target));
+
+      // Pull drst_n low mid-traffic
+      while (dcycle < target) @(posedge vif.dclk);
+      #(phase_ps * 1ps);
+      vif.drst_n = 1'b0;
+      entries++;
+      note($sformatf("drst_n falls %0d ps after a dclk rise (%s phase), %s on edge 1, %s release, %s refused",
+                     phase_ps, position, fclk_state, release_kind, crossing_name(kind)));
+
+      // Hold it for the minimum length while a transfer is refused
+      fork
+        begin
+          #((DRST_MIN_CYCLES * 2 * dclk_half_ps) * 1ps);
+          wave_mode = quiet_release ? WAVE_IDLE : WAVE_RANDOM;
+          vif.drst_n = 1'b1;
+        end
+        begin
+          crossing_transfer(kind, bank, address, value, result);
+          if (result != AHB_ERROR) fail($sformatf("%s in dclk reset ended %s", crossing_name(kind),
+                                                  result_name(result)));
+          wait_status(DCLK_RESET, 1'b1, 12, "DCLK_RESET");
+          if (vif.drst_n !== 1'b0) fail($sformatf("the refused %s ended after the release", crossing_name(kind)));
+        end
+      join
+
+      // Check the cleared state
+      // CAP_STALE is left out, because no value after a dclk reset is given for it.
+      cleared = (32'h1 << DCLK_RESET) | (32'h1 << OCLK_RESET) | (32'h1 << CAP_RUN) | (32'h1 << TBL_MID_UPDATE) |
+                (32'h1 << FIT_BUSY) | (32'h1 << FIT_ACCUM);
+      wait_out_of_reset();
+      wait_hclk(4);
+      read_status(status);
+      if ((status & cleared) !== '0) fail($sformatf("STATUS %h after the reset", status));
+      expect_register(EVENTS_ADDRESS, 32'h1 << DRST_SEEN, 32'h1 << DRST_SEEN, "DRST_SEEN");
+      write_register(EVENTS_ADDRESS, 32'h1 << DRST_SEEN);
+      expect_register(BLOCKS_ADDRESS, 32'hFF, '0, "BLOCKS after the reset");
+      table_expect(bank, address, word(table_model, bank, address), "after the reset");
+      if (!quiet_release && first_word_cycle < 0) fail("no valid word on the third edge after the release");
+      if (!quiet_release && !first_word_out) fail("the word taken on the third edge after the release did not leave");
+      if (quiet_release && first_word_cycle >= 0) fail("a valid word followed a quiet release");
+
+      // Restart correction, capture and the fitter
+      // After a quiet release the first valid word arrives with correction on, so lane 0 shows the
+      // cleared previous code.
+      commit();
+      wave_mode = WAVE_RANDOM;
+      wait_status(CAP_RUN, 1'b1, 200, "CAP_RUN after the reset");
+      expect_register(STATUS_ADDRESS, 32'h1 << CAP_STALE, 32'h1 << CAP_STALE, "CAP_STALE after alignment");
+      commit();
+      entry_anchor = release_cycle;
+    endtask
+
+    // Sweep the entry over one dclk period, from just after a rising edge to just before the next
+    task drst_phase_sweep();
+      longint period;
+      longint phases [12];
+      crossing_t kinds [3];
+      period = 2 * dclk_half_ps;
+      phases = '{1, period / 16, period / 8, period / 4, 3 * period / 8, dclk_half_ps - 1, dclk_half_ps + 1,
+                 5 * period / 8, 3 * period / 4, 7 * period / 8, period - period / 16, period - 1};
+      kinds = '{CROSS_COMMIT, CROSS_TABLE, CROSS_SNAP};
+      note($sformatf("drst_n entry at %0d phases of dclk in mid-traffic", $size(phases)));
+      wave_mode = WAVE_RANDOM;
+      valid_percent = 100;
+      hold_toggle_percent = 0;
+      adc_mode = ADC_SETTLING;
+      hold_off();
+      configure(control(1'b1, 1'b1, 1'b1, 8, 0), capture_config(200, 0));
+      wait_status(CAP_RUN, 1'b1, 200, "CAP_RUN");
+      commit();
+      entry_anchor = release_cycle + 2 * ((dcycle - release_cycle) / 2);
+      foreach (phases[index]) begin
+        drst_at_phase(phases[index], index % 2 == 0, 1'b0, kinds[(2 * index) % 3]);
+        drst_at_phase(phases[index], index % 2 == 1, 1'b1, kinds[(2 * index + 1) % 3]);
+      end
+      note($sformatf("%0d resets entered and released at %0d phases", entries, $size(phases)));
+    endtask
+
+    // Run 9: every reset at its minimum length, alone and together, from a random state, then drst_n
+    // entered at each phase of dclk
     task run_reset_lengths();
       string names [4];
       names = '{"drst_n", "orst_n", "hresetn", "all three resets"};
@@ -2113,6 +2269,7 @@ module dpd_tb;
         hold_toggle_percent = 0;
         function_check(scenario == 0 || scenario == 3);
       end
+      drst_phase_sweep();
       pass();
     endtask
 
@@ -2322,6 +2479,7 @@ module dpd_tb;
         dclk_rise_loop();
         dclk_fall_loop();
         hclk_rise_loop();
+        oclk_rise_loop();
         hclk_monitor_loop();
         watchdog(limit_us);
       join_none
