@@ -34,3 +34,14 @@ equiv_job = tclsh tools/equiv_job.tcl $(1) $(2) $(3) $(4)
 
 # Simulation of a netlist with the kit's cell models: file list, top module, seed
 simulate_netlist = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed $(3)
+
+# Presence of the team tools, for the CI script
+.PHONY: team_tools
+team_tools:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) ; do \
+	  command -v $$tool > /dev/null || { echo "team_tools: missing $$tool" ; exit 1 ; } ; \
+	done
+	@echo "team_tools: all present"
+
+# Leave the default goal to the including makefile
+.DEFAULT_GOAL :=
