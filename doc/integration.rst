@@ -1,14 +1,17 @@
 Integration notes
 =================
 
-This page is for the chip team that places ``dpd`` in the channel. The block is
-delivered as one hardened level with its own sign-off; you place it as a macro and
-connect it as the interface specification describes.
+``dpd`` is delivered as one hardened level with its own sign-off. You place it as a
+macro in the channel and connect it as the interface specification describes. The
+figures on this page come from the release run (layout of the commit named in the
+README's status, cd89b5f), which is the sign-off command's run and the own
+checks on that layout.
 
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/flow/views/``:
+``make views`` writes the hand-off views under ``build/flow/views/`` from the signed-off
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -20,49 +23,259 @@ Views
    * - ``dpd.lef``
      - abstract for placement and routing at the chip level
    * - ``dpd_SS.lib``, ``dpd_TT.lib``, ``dpd_FF.lib``
-     - timing views, each written in a session of its own corner
+     - timing views of the functional mode, each written in a session of its own corner
    * - ``dpd.v``
      - final netlist with the scan chains stitched
+   * - ``dpd_scan_chains.txt``
+     - order, lockup latches and inversion of each scan chain
    * - ``dpd_SS.spef``, ``dpd_TT.spef``, ``dpd_FF.spef``
-     - parasitics for flat timing of the chip
-   * - ``func.sdc``, ``shift.sdc``
-     - the block's constraints in functional and scan shift mode
+     - parasitics of the block for flat timing of the chip
+   * - ``dpd_func.sdc``, ``dpd_shift.sdc``
+     - the block's own constraints in functional and scan shift mode
 
-Placement
----------
+The two SDC files are the ones the block was signed off with. They set the port
+budgets against the block's own mean clock arrival, through a procedure of the
+sign-off installation, so they serve for flat timing of the block and as a record of
+its budgets, not as chip constraints.
 
-The block is a rectangle of about 2.2:1 with its long side east-west. Keep the
-waveform sequencer to the west and the DAC core to the east, because the lane
-buses enter and leave there and the first and last pipeline stages carry only
-transport. The observation ADC connects on the south edge, and the fabric (AHB,
-scan and hclk) on the north edge. ``dclk`` and ``drst_n`` enter on the east edge
-beside the DAC clock divider.
+No timing view of scan shift mode is given. A timing view holds one mode, and shift
+mode changes the clock of every register to ``sclk`` through the root muxes. Shift runs
+at up to 100 MHz with 2 ns tester budgets at every port, and the block met it at
+sign-off with the netlist and parasitics that are delivered, so time shift mode flat
+with ``dpd.v``, the SPEF of each corner and ``dpd_shift.sdc``.
 
-Signals inside the block use M1 to M7. The block's supply pins are on M9; strap
-your grid to them on M9 and keep your own signals off M8 and M9 over the block.
+Abstract
+--------
+
+The block is 213.03 um by 98.01 um, with its long side east-west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+   * - ``wave_data``, ``wave_valid``, ``wave_hold``
+     - west
+     - M6
+   * - ``dac_data``, ``dac_valid``, ``dclk``, ``drst_n``
+     - east
+     - M6
+   * - ``adc_data``, ``adc_valid``, ``oclk``, ``orst_n``
+     - south
+     - M5
+   * - AHB, ``hclk``, ``hresetn``, ``sclk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - M5
+   * - ``VDD``, ``VSS``
+     - over the block
+     - M9
+
+The west and east pins stand at a pitch of 0.128 um between 45.3 um and 62.0 um above
+the south edge, within a window of 26 um over the band between the two macro rows.
+The north pins lie between 85.8 um and 125.4 um from the west edge, and the south pins
+between 85.8 um and 91.4 um.
+
+Each supply has 10 pins on M9, 1.6 um wide at a pitch of 21.6 um, running north-south
+over the whole core. Strap your grid to them on M9. The abstract blocks M1 to M7 over
+the whole block and M8 along the block's ten east-west grid straps, each 1.6 um wide.
+Between those straps M8 is free, and M9 is free between the supply pins, so you can
+route over the block there.
+
+Timing views
+------------
+
+Each view is written from the functional constraints with only its own corner's
+libraries loaded, because with several corners in one session every arc takes the
+slow clock-to-output, which hides hold misses at the chip level. The constraints are
+taken without the driving cell on the inputs, because OpenROAD's model writer counts
+the clock port's driving cell into every arc (about 25 ps on this kit).
+
+The views carry the block's 5% on-chip variation. The model writer derates the setup
+and hold checks at the ports itself, and the flow scales the clock-to-output tables by
+the late and early derates afterwards, because the writer leaves them at their nominal
+delay. Exclude the block's instance from your own derates (``set_timing_derate`` of 1.0
+on the instance), or it is derated twice. The clock-tree paths of the clock pins are
+given at nominal delay.
+
+The parasitics are the flow's own extraction of the final layout, and the timing views
+are written on them. This extraction is the one sign-off timed, net by net. The kit has
+one set of extraction rules for every corner, so the three SPEF files hold the same
+values.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check_views`` compares each corner's timing view with the block's own flat
+timing at its ports. For every input of the waveform, ADC and AHB interfaces it
+compares the setup and hold time, and for every DAC and AHB output the latest and
+the earliest clock-to-output. Both sides are timed by the same timer with the view's
+own parasitics, zero input slew, the 5 fF output load of the constraints, and the same
+clocks, uncertainty and mode.
+
+The check fails where the view reads a port better than the block by more than 2 ps
+(optimistic), or worse by more than 25 ps (pessimistic).
+
+- An optimistic arc moves your slack the wrong way, and none of your own margins is
+  meant for it. With the same timer on both sides, only table interpolation and the
+  rounding of the written tables remain, which came to at most 0.7 ps. The limit of
+  2 ps stays under the 5 ps hold margin that the flow keeps on every path.
+- A pessimistic arc costs margin but cannot hide a failure. The model writer leaves
+  out path exceptions with ``-through`` or ``-to``, which can only make arcs tighter,
+  and the largest pessimism (14.5 ps, setup of ``hwdata[8]`` at SS) is on AHB inputs with
+  at least 417 ps of setup slack against their budget. The limit of 25 ps admits it.
+
+``make check_views_fault`` takes 30 ps off the clock-to-output tables of ``dac_data[0]``
+in a copy of the SS view and expects the check to fail on that arc. It does, on the
+latest clock-to-output, with the view 30.2 ps faster than the block.
+
+.. list-table:: View against flat timing at the ports, largest differences over 804 arcs
+   :header-rows: 1
+
+   * - Corner
+     - Most optimistic
+     - Most pessimistic
+     - Where
+   * - SS
+     - 0.7 ps
+     - 14.5 ps
+     - ``hwdata[8]`` setup
+   * - TT
+     - 0.4 ps
+     - 10.0 ps
+     - ``hwdata[8]`` setup
+   * - FF
+     - 0.3 ps
+     - 7.6 ps
+     - ``hwdata[8]`` setup
+
+Port timing
+-----------
+
+The port budgets of the specification are set against the mean arrival of the block's
+own clock at its registers (dclk for the waveform and DAC ports, hclk for AHB), except
+the ADC word, which is timed against the ``oclk`` pin because the ADC forwards oclk beside
+its data. The slacks are the worst of each interface over the three corners at
+sign-off in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Setup slack
+     - Hold slack
+   * - ``wave_*`` in
+     - input delay 340 ps max, 60 ps min
+     - 57.3 ps (SS)
+     - 79.7 ps (FF)
+   * - ``dac_*`` out
+     - output delay 270 ps, DAC hold 40 ps
+     - 107.3 ps (SS)
+     - 41.1 ps (FF)
+   * - ``adc_*`` in
+     - input delay 760 ps max, 150 ps min
+     - 851.5 ps (SS)
+     - 77.0 ps (SS)
+   * - AHB in
+     - input delay 1.375 ns max, 0 min
+     - 417.2 ps (SS)
+     - 12.0 ps (FF)
+   * - AHB out
+     - output delay 1.375 ns max, 0 min
+     - 725.2 ps (SS)
+     - 121.8 ps (FF)
+
+``hresetn`` has 953.8 ps of recovery slack (SS) and 14.8 ps of removal slack (FF).
+``drst_n`` and ``orst_n`` are bounded to one dclk period and have no port budget.
 
 Clocks
 ------
 
-``dclk`` must come from the DAC clock divider with the DAC's own clock, because
-the output is timed against the same edge at the DAC. ``oclk`` is forwarded by the
-observation ADC and must be exactly 2/5 of the dclk frequency, from the same
-reference; its phase is free. ``hclk`` is independent. ``sclk`` is used in scan
-shift only.
+``dclk`` must come from the DAC clock divider with the DAC's own clock, because the
+DAC samples the output on the same edge. Because the waveform and DAC budgets are
+set against the block's mean dclk arrival, balance the sequencer's and the DAC's clocks
+so that they reach their registers at the arrival at the ``dclk`` pin plus the block's
+mean insertion delay of each corner.
 
-The block's insertion delay on dclk at the slow corner is about 306 ps on average
-and 324 ps at the latest sink (measured on the layout of commit 3329903). Balance
-the DAC's clock to the block's dclk pin with that latency in view; the timing views
-carry it.
+.. list-table:: dclk insertion delay from the pin, functional mode
+   :header-rows: 1
+
+   * - Corner
+     - Mean
+     - Latest sink
+   * - SS
+     - 301.2 ps
+     - 315.3 ps
+   * - TT
+     - 221.3 ps
+     - 233.3 ps
+   * - FF
+     - 176.5 ps
+     - 188.0 ps
+
+These are the own clock tree check's figures, taken over the 8,106 registers and 16
+macro clock pins of dclk. Within the block, the skew is 20.2 ps on dclk and 16.2 ps on
+fclk (SS). The timing views give the ``dclk`` pin's earliest and latest clock-tree path,
+which a clock tree tool can take as the pin's insertion delay.
+
+``oclk`` is forwarded by the observation ADC and must be exactly 2/5 of the dclk
+frequency, from the same reference. Its phase is free. The capture FIFO is read two
+words in every five dclk cycles, exactly the write rate, and at each read the block
+checks the FIFO level. If oclk is lost, drifts or is not exactly 2/5 of dclk, the level
+leaves its window of 2 to 6 words, and capture flushes, aligns again and sets the sticky
+flag ``CAP_REALIGNED``. Every alignment also sets ``CAP_STALE``, and no pair reaches the
+fitter until software has measured the loop delay again and committed. A block in
+accumulation waits for pairs meanwhile, and the tables keep their values. An oclk that
+is off by a steady amount therefore makes capture realign again and again, and the
+fitter never finishes a block (specification, section "Capture").
+
+``hclk`` is independent. ``sclk`` is used in scan shift only.
 
 Resets
 ------
 
-The three resets are asynchronous at the pins and synchronized inside. Hold each
-for at least its minimum length (64 dclk cycles for ``drst_n``, 16 oclk cycles for
-``orst_n``, 16 hclk cycles for ``hresetn``). After power-up, or any ``drst_n``,
-load both table banks through the AHB table window with ``wave_hold`` high, then
-commit with ``CORR_EN`` set.
+The three resets are asynchronous at the pins. Each is asserted at once inside and
+released through two flip-flops of its domain. The functional flip-flops have
+synchronous resets, so keep ``dclk``, ``oclk`` and ``hclk`` running while a reset is low,
+and hold each reset for at least its minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``drst_n``
+     - 64 dclk cycles
+   * - ``orst_n``
+     - 16 oclk cycles
+   * - ``hresetn``
+     - 16 hclk cycles
+
+Count rising edges of the domain's clock from the fall of the reset pin on entry and
+from its rise on exit, edge 1 being the first edge after it. A pin edge within the
+setup time of a clock edge counts from the next one.
+
+- On entry, the registers on free branches are reset at edge 1, so ``dac_valid`` is low
+  and ``dac_data`` zero after the first dclk edge. From edge 2 the domain's clock gates
+  are forced open and the registers behind them are reset. For ``drst_n`` the divider
+  shuts at edge 2, so fclk rises at most once more and then stays low.
+- On exit, each domain leaves reset after edge 2 and takes its first transfer on
+  edge 3 (a word on ``wave_*`` after ``drst_n``, an AHB address phase after ``hresetn``).
+  Its clock gates are forced open for the last time on edge 3, one edge after the
+  domain has left reset, and follow their enables from edge 4. After ``drst_n``, fclk
+  restarts on dclk edge 4, the fclk domain leaves reset after dclk edge 6, and the
+  fitter runs from edge 8. After ``orst_n``, the FIFO takes ADC words again from oclk
+  edge 4, once the capture enable has passed its synchronizer, and capture aligns
+  again.
+
+The forced clock gates follow a registered copy of each reset, which is why they lag
+the reset by one edge on both sides (specification, section "Resets"). The sequence at
+the ports, edge by edge, the reasons for the minimum lengths and the rules for a reset
+of one domain alone are in the interface specification, section "Resets".
+
+After power-up, or after any ``drst_n``, load both table banks through the AHB table
+window with ``wave_hold`` high, then commit with ``CORR_EN`` set.
 
 Bring-up
 --------
@@ -73,7 +286,7 @@ Bring-up
    the ADC sample and the paired code. Commit.
 3. Load the tables, set ``CORR_EN``, ``FIT_EN``, ``BLOCK_LOG``, ``MU``, ``FLOOR`` and
    ``STEPMAX``, and commit.
-4. Give the fitter hold windows (``wave_hold`` high) for its apply; ``BLOCK_DONE``
+4. Give the fitter hold windows (``wave_hold`` high) for its apply. ``BLOCK_DONE``
    and ``BLOCKS`` show each applied block.
 
 If ``CAP_REALIGNED`` is set, repeat step 2, because the mapping from ADC words to
@@ -82,6 +295,81 @@ samples may have moved.
 Scan
 ----
 
-In shift mode, drive ``scan_mode`` and ``scan_en`` high and clock ``sclk`` at up to
-100 MHz. Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Chain lengths,
-order and inversion are listed in ``build/flow/scan_chains.txt``.
+In shift mode ``scan_mode`` and ``scan_en`` are high, every root mux selects ``sclk``,
+every branch clock gate is held open, and the reset synchronizer outputs are held
+inactive. Clock ``sclk`` at up to 100 MHz. Sixteen chains run from ``scan_in[k]`` to
+``scan_out[k]``, with a lockup latch wherever a chain passes from one clock tree to the
+next. In functional use, tie ``scan_mode`` and ``scan_en`` low.
+
+.. list-table:: Scan chains of the layout of commit cd89b5f
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Lockup latches
+   * - 0 to 9
+     - 578 each
+     - none
+   * - 10, 11, 12
+     - 578 each
+     - 1 each
+   * - 13
+     - 568
+     - 1
+   * - 14
+     - 234
+     - 2
+   * - 15
+     - 233
+     - 1
+
+Chain 15 inverts from end to end, and the others do not. ``dpd_scan_chains.txt`` lists
+every flop and latch in shift order.
+
+The root muxes are AND-OR cells and are not glitch-free. A change of ``scan_mode``
+while either input of a mux is high cuts that pulse short or adds one, so ``scan_mode``
+may change only while both inputs of every root mux are low (specification, section
+"Clocks, gating and scan"). Never stop a clock high.
+
+1. To enter shift mode, stop ``dclk``, ``oclk`` and ``hclk`` low (fclk then stays low)
+   and hold ``sclk`` low. Raise ``scan_mode`` and ``scan_en``, then start ``sclk``.
+2. To leave it, stop ``sclk`` low, lower ``scan_en`` and ``scan_mode``, then start the
+   functional clocks.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the only supplies. The static IR drop was 2.03% on VDD and 2.23%
+on VSS against a limit of 3% (sign-off ``ir``, release run), with each supply fed at its
+10 pins on M9. The macro power in that analysis comes from the macros' typical Liberty
+at the workload's activity and from the specification's estimates (3 mW per table
+macro, 1.5 mW per accumulator macro). It came to about 7.1 mW on each of the 16 table
+macros and 2.5 mW on each of the 4 accumulator macros.
+
+.. list-table:: Measured figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Hold-fixing cells
+     - 3.44% of standard-cell area (247.6 of 7,187.4 um2)
+     - own check ``hold_cells``, release run
+   * - Idle over full-load standard-cell power
+     - 3.1% (1.494 of 48.620 mW, TT)
+     - own check ``idle_power``, release run
+   * - SLVT cells
+     - 4.9% of instances
+     - own check ``slvt_share``, release run
+   * - Total power, workload test
+     - 160.1 mW (TT)
+     - sign-off ``power``, release run
+
+Estimates
+---------
+
+The table and accumulator macros have a typical timing view only, derated by 10% at
+every corner. Every figure that passes through a macro therefore rests on that view
+and is an estimate: the internal setup and hold slack of macro paths, the block's power
+and its IR drop. The port arcs and clock insertion delays on this page do not pass
+through a macro.

@@ -89,4 +89,53 @@ standard-cell area with fill left out.
      - not routed
      - not measured
      - :doc:`starting_utilization`
-
+   * - 63% outline, pin-edge halos (attempt 6)
+     - 73a7ae7 with the floorplan changed
+     - detailed route
+     - +21.2 (route)
+     - 0
+     - +6.9 (route)
+     - 0
+     - 0
+     - not measured
+     - :doc:`starting_utilization`
+   * - 63% outline, reset copies (attempt 7)
+     - cfc182e
+     - global route, stopped
+     - +20.2 (clock tree)
+     - 0
+     - not timed
+     - 12 tracks
+     - not routed
+     - not measured
+     - :doc:`starting_utilization`
+   * - 63% outline, thinned band (attempt 10)
+     - 5095ea5
+     - GDS
+     - +18.0 (final)
+     - 0
+     - +12.3 (final)
+     - 0
+     - 0
+     - 7,187
+     - :doc:`starting_utilization`
+   * - sign-off with --record
+     - 033bfe0 (layout of 5095ea5)
+     - sign-off, SIGNOFF PASS
+     - +19.1 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 7,187
+     - :doc:`release_1_0`
+   * - release 1.0
+     - cd89b5f, clean checkout
+     - make signoff, SIGNOFF PASS
+     - +19.1 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 7,187
+     - :doc:`release_1_0`
