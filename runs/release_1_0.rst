@@ -115,6 +115,15 @@ Before and after
      - 2.29%
      - 2.23%
 
-Not run here: ``check_views`` (run on the identical layout of 5095ea5: every arc within 0.7 ps
-optimistic and 14.5 ps pessimistic at SS) and the CI script, which ran on the clean clone as
-described in the README.
+Confirmation at the release record's commit
+-------------------------------------------
+
+A second clean clone, of 579323d, which adds this record, the README and the integration notes,
+ran ``make signoff`` again in 29.5 minutes (1,771 s) beside the CI run. It ended SIGNOFF PASS
+(29 passed), every own check and the floorplan check passed, and the synthesized netlist, the
+final DEF and the layout picture had the same SHA-256 as in the release run. A third clean clone
+of 579323d ran ``.ci/run`` with ``HOME`` unset: 11 of 11 steps passed in 891 s.
+
+``check_views`` did not run in these clones. It ran on the identical layout of 5095ea5, where
+every arc was within 0.7 ps optimistic and 14.5 ps pessimistic at SS, and its fault test failed
+on the changed arc as it must.
