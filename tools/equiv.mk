@@ -10,7 +10,7 @@ EQ_LIBS = $(shell echo 'source flow/settings.tcl; puts [corner_libs SS]' | tclsh
 # starts a flow stage.
 EQ_NETLIST ?= $(abspath $(FLOW_DIR)/final.v)
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # Synthesize again with stages
 # The stages only guide the search, so stale ones can slow the proof but never pass a wrong netlist.
@@ -28,7 +28,7 @@ $(EQ_REFERENCE): $(RTL_FILES) $(FLOW_SETTINGS) tools/tools.mk
 
 # Prove the routed netlist against the reference
 # The checker also refuses inputs in its working folder, so they are copied one folder below it.
-eqcheck: $(EQ_REFERENCE) $(EQ_STAGES)/ladder.txt $(EQ_NETLIST) tools/equiv_job.tcl design.json
+equivalence: $(EQ_REFERENCE) $(EQ_STAGES)/ladder.txt $(EQ_NETLIST) tools/equiv_job.tcl design.json
 	@echo "eqcheck: proving $(EQ_NETLIST) in $(EQ_RUN_DIR)"
 	rm -rf $(EQ_RUN_DIR) && mkdir -p $(EQ_RUN_DIR)/in
 	cp $(EQ_REFERENCE) $(EQ_REFERENCE).boxes $(EQ_NETLIST) $(EQ_RUN_DIR)/in/
