@@ -125,7 +125,7 @@ check_views_fault:
 	    echo "check_views_fault: the check failed, but not on the changed arc" ; exit 1 ; }
 	@echo "check_views_fault: the check failed the changed arc, as it must"
 
-ci: bench mutants coverage place early check_floorplan check_floorplan_fault final check_route check_route_fault eqcheck
+ci: bench mutants coverage place early check_floorplan check_floorplan_fault final check_route check_route_fault equivalence
 
 # Whole sign-off: the layout to GDS and views, the sign-off command, then the own checks
 .PHONY: signoff
