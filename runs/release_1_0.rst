@@ -15,8 +15,8 @@ checks. It took 26.5 minutes (1,587 s) on four layout threads. The synthesized n
 final DEF had the same SHA-256 as those of the run on 5095ea5 from which ``runs/signoff.csv`` was
 recorded (final DEF 45ce791b3f61...), so the flow repeats exactly at a fixed thread count. The
 commits after cd89b5f change only this record, the README, the table of runs, the integration
-notes, the CI script and a make target that checks the team tools are present, so they rebuild
-the same layout.
+notes, the CI script and the make targets that it calls (a check that the team tools are present,
+and the equivalence target's name), so they rebuild the same layout.
 
 Sign-off
 --------
