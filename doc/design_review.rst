@@ -205,3 +205,97 @@ K3. The fixes for K1 to K3 have not been reviewed again.
        of stopping and starting the clocks is given in the specification (Clocks, gating
        and scan)
      - not simulated, because no bench run toggles sclk; a rule for integration
+
+Review of ECO 1
+---------------
+
+The plan for the clipped-code event (ECO 1) was reviewed before its patch was written,
+by a reviewer who had no part in it and was given the requirements, the specification
+and the ECO plan. No serious fault was found. Each fault below was fixed in the plan, the
+interface specification or the ECO's scripts before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - While an apply is paused (``TBL_MID_UPDATE`` set, ``wave_hold`` low) the lanes
+       still correct with the partly updated table. With every node at +200 and
+       ``cur = 16380`` the sum is 16393, so the flag is set, while the draft
+       specification excluded codes corrected during an update.
+     - moderate
+     - the definition counts every corrected code, during a paused apply too, since its
+       clip reaches the DAC; the logic qualifies the flag by the lane's table-read flag
+     - ``clip`` (a clip during a paused apply sets the bit)
+   * - E2
+     - The draft put the lane flag at edge n+10, but the final sum only exists in the
+       stage that ends at n+9. A flag beside the output register would sit about 195 um
+       from lane 0's adder and miss setup by about 225 ps.
+     - moderate
+     - the flag loads at edge n+9 beside the corrected-code register; the toggle flips
+       at n+10, the edge that puts the code on ``dac_data``; bound and hold text restated
+     - sign-off setup at SS on the ECO layout; ``clip`` (bound)
+   * - E3
+     - With the flag at n+10 the last word's flag is cleared only if the lane branch
+       clocks once more after the output register, which the specification does not
+       require. A flag held at 1 would flip the paced toggle every 16 cycles and set
+       the bit forever after a clear.
+     - moderate
+     - fixed by E2: edge n+10 must clock the last word into the output register, which
+       reloads the flag with the next word's zero
+     - ``clip`` (bit stays clear after a clear once traffic stops)
+   * - E4
+     - "The nearest leaf of its own clock tree" could put the hclk flops on the gated
+       register-bank branch, which clocks only for shadow writes, or the toggle on the
+       capture branch, which is off until capture is enabled.
+     - moderate
+     - each new flop takes a leaf of the branch that clocks it in the patched netlist,
+       found from the branch's driving gate: lane branch, free dclk, free hclk
+     - the ECO stage's log (branch of each new flop); ``clip`` with capture disabled
+   * - E5
+     - The flag adds about 1.5 fF to the sum's top bits in a stage closed at +19 ps, and
+       a repair of new cells only cannot speed up their drivers.
+     - moderate
+     - a top bit's driver may be resized in place, listed in the record; target at least
+       0 ps on that stage
+     - sign-off setup at SS; the ECO record's before-and-after table
+   * - E6
+     - Lanes 0 and 7 sit 85 to 105 um from the centre, not 80, and the margin of the
+       flag path is about 230 ps once uncertainty, skew, OCV and the flop are counted,
+       not 400.
+     - minor
+     - figures restated in the plan
+     - sign-off setup at SS
+   * - E7
+     - The verification plan left out resets at their minimum length, reset in each
+       cycle of the change's passage, a clear on a detection edge, an access right
+       after each reset, a paused apply, and a random start state.
+     - moderate
+     - the ``clip`` run covers the bound, the clear, the paused apply and each reset in
+       mid-traffic; the remaining cases are listed as open in the ECO record where the
+       run does not reach them
+     - ``clip``; ``resets`` and ``reset_lengths`` unchanged
+   * - E8
+     - Each scan flop inverts, so a chain that takes new flops inverts every bit after
+       them, and the release 1.0 list of orders and inversions no longer holds.
+     - minor
+     - the ECO writes the chains' order and inversions again from its database
+     - the scan shift simulation through every chain on the ECO netlist
+   * - E9
+     - A change found register by register misses a port whose output logic changed
+       without a register.
+     - minor
+     - output ports, macro inputs and clock-gate enables are compared too
+     - equivalence of the ECO netlist with the patched RTL
+   * - E10
+     - The resynthesized netlist as the only reference proves the ECO netlist against
+       synthesis, not against the patched RTL.
+     - minor
+     - sign-off's RTL check and the equivalence target compare the ECO netlist with the
+       patched RTL
+     - sign-off ``rtl`` and ``equiv``; ``make LEVEL=eco1 equivalence``

@@ -180,7 +180,8 @@ Register map
    * - 0x01C
      - ``EVENTS``
      - RW1C
-     - 0 ``CAP_REALIGNED`` (0), 1 ``DRST_SEEN`` (1), 2 ``BLOCK_DONE`` (0)
+     - 0 ``CAP_REALIGNED`` (0), 1 ``DRST_SEEN`` (1), 2 ``BLOCK_DONE`` (0),
+       3 ``CODE_CLIPPED`` (0)
    * - 0x020
      - ``BLOCKS``
      - RO
@@ -225,10 +226,35 @@ Status bits
        update or power-up contents and must be loaded before correction is enabled
    * - ``BLOCK_DONE``
      - a block was applied
+   * - ``CODE_CLIPPED``
+     - a lane clipped a corrected code to 0 or 16383 (see Clipped codes)
 
 Each status level passes its own two-flop synchronizer, so a read can see a bit up to
 three hclk cycles late. The bits are independent, so a read during a change of state
 can show the old value of one bit and the new value of another.
+
+Clipped codes
+~~~~~~~~~~~~~
+
+``CODE_CLIPPED`` is set when a lane saturates a corrected code: the word was valid,
+``wave_hold`` was low, correction was enabled, and the interpolated sum before
+saturation was below 0 or above 16383. Codes corrected while an apply is paused count
+too, since the lanes correct them with the partly updated table. A code that was passed
+on uncorrected never sets it, and neither does a corrected code whose exact sum is 0 or
+16383. Clips in consecutive cycles or lanes set the bit once.
+
+Count from the dclk edge at which the first clipped code appears on ``dac_data``. Every
+read of ``EVENTS`` whose address phase is sampled 10 hclk cycles or more after that edge
+returns ``CODE_CLIPPED`` set, unless the bit was cleared in between by a write or an hclk
+reset that followed that edge. The bound holds at the specified clock frequencies, and
+for any hclk of 190 MHz or more.
+
+- A dclk reset keeps the bit. A code that appears on ``dac_data`` less than 10 hclk
+  cycles before ``drst_n`` falls may not set it, and words that are in the lanes when the
+  reset starts never leave the block and never set it.
+- An hclk reset clears the bit. A clip whose event reaches hclk during the reset is lost.
+- A write of 1 to bit 3 clears it, unless a clip event arrives in the same hclk cycle, in
+  which case the bit stays set. A write of 0 leaves it.
 
 Commit
 ~~~~~~
