@@ -1,6 +1,6 @@
 # Equivalence of the routed netlist
 
-EQ_DIR := build/eq
+EQ_DIR ?= build/eq
 EQ_RUN_DIR := $(EQ_DIR)/run
 EQ_STAGES := $(EQ_DIR)/synth/stages
 EQ_REFERENCE := $(EQ_DIR)/ref/ref.v
