@@ -6,6 +6,24 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+# Level
+# LEVEL=eco1 builds the ECO of release 1.1 on the routed database of release 1.0, from a patched copy of
+# the sources, in a build folder of its own.
+LEVEL ?= base
+ifeq ($(LEVEL),eco1)
+FLOW_DIR := build/eco1
+RTL_FILES := $(patsubst %,$(FLOW_DIR)/src/%,$(sort $(wildcard rtl/*.sv)))
+SIGNOFF_CONFIG := signoff/dpd_eco1.toml
+SIGNOFF_DIR := build/signoff/eco1
+LAYOUT_PICTURE := doc/layout_eco1.png
+CHECKS_DIR := $(FLOW_DIR)/checks
+EQ_DIR := $(FLOW_DIR)/eq
+export DESIGN_JSON := eco/design.json
+XCHECK_BENCH := $(FLOW_DIR)/src/tb/dpd_xcheck_tb.sv
+else ifneq ($(LEVEL),base)
+$(error LEVEL is base or eco1)
+endif
+
 # Physical flow
 
 FLOW_DIR ?= build/flow
@@ -29,6 +47,9 @@ $(FLOW_DIR)/synth.v: $(RTL_FILES) $(FUNC_SDC) $(FLOW_SETTINGS) tools/synth.tcl
 	@mkdir -p $(FLOW_DIR)
 	$(call synthesize,$@,$(FLOW_DIR),$(RTL_FILES)) 2>&1 | tee $(FLOW_DIR)/synth.log
 
+ifeq ($(LEVEL),eco1)
+include eco/eco1.mk
+else
 $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def &: $(FLOW_DIR)/synth.v $(FUNC_SDC) $(FLOW_SETTINGS) flow/floorplan.tcl
 	$(call run_layout,flow/floorplan.tcl) 2>&1 | tee $(FLOW_DIR)/floorplan.log
 
@@ -50,6 +71,11 @@ $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def &: $(FLOW_DIR)/stitch.odb $(FUNC_SDC
 $(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/place.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/cts.tcl
 	$(call run_layout,flow/cts.tcl) 2>&1 | tee $(FLOW_DIR)/cts.log
 
+$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def &: $(FLOW_DIR)/cts.odb $(FLOW_SETTINGS) flow/util.tcl $(FUNC_SDC) \
+    constraints/shift.sdc flow/route.tcl
+	$(call run_layout,flow/route.tcl) 2>&1 | tee $(FLOW_DIR)/route.log
+endif
+
 include flow/backend.mk
 
 clean_flow:
@@ -57,10 +83,10 @@ clean_flow:
 
 # Sign-off and own checks
 
-SIGNOFF_CONFIG := signoff/dpd.toml
-SIGNOFF_DIR := build/signoff
-PLACED_DEF := $(FLOW_DIR)/place.def
-FLOORPLAN_DEF := $(FLOW_DIR)/floorplan.def
+SIGNOFF_CONFIG ?= signoff/dpd.toml
+SIGNOFF_DIR ?= build/signoff
+PLACED_DEF ?= $(FLOW_DIR)/place.def
+FLOORPLAN_DEF ?= $(FLOW_DIR)/floorplan.def
 
 .PHONY: bench mutants coverage early check_floorplan check_floorplan_fault check_route check_route_fault ci
 
@@ -87,12 +113,14 @@ check_floorplan_fault: $(PLACED_DEF)
 	else echo "check_floorplan_fault: the check failed the bad floorplan, as it must" ; fi
 
 # Hold the routed slack and the router's count to the open items
-check_route: $(FLOW_DIR)/route.odb
-	python3 scripts/check_route.py $(FLOW_DIR)/route.log signoff/pending
+ROUTE_LOG ?= $(FLOW_DIR)/route.log
+ROUTE_RESULT ?= $(FLOW_DIR)/route.odb
+check_route: $(ROUTE_RESULT)
+	python3 scripts/check_route.py $(ROUTE_LOG) signoff/pending
 
 # Turn one routed hold slack negative in a copy of the log, and expect the check to fail.
-check_route_fault: $(FLOW_DIR)/route.odb
-	sed -E '/^route: func_FF /s/hold worst +[-0-9.]+/hold worst   -12.5/' $(FLOW_DIR)/route.log > $(FLOW_DIR)/bad_route.log
+check_route_fault: $(ROUTE_RESULT)
+	sed -E '/^route: func_FF /s/hold worst +[-0-9.]+/hold worst   -12.5/' $(ROUTE_LOG) > $(FLOW_DIR)/bad_route.log
 	if python3 scripts/check_route.py $(FLOW_DIR)/bad_route.log signoff/pending ; then \
 	  echo "check_route_fault: the check passed a negative hold slack" ; exit 1 ; \
 	else echo "check_route_fault: the check failed the negative hold slack, as it must" ; fi
@@ -125,12 +153,33 @@ check_views_fault:
 	    echo "check_views_fault: the check failed, but not on the changed arc" ; exit 1 ; }
 	@echo "check_views_fault: the check failed the changed arc, as it must"
 
-ci: bench mutants coverage place early check_floorplan check_floorplan_fault final check_route check_route_fault equivalence
+# Release 1.1: the ECO level, after the routed database of release 1.0
+ECO_MAKE := $(MAKE) --no-print-directory LEVEL=eco1
+.PHONY: eco1_bench eco1_route eco1_equivalence
 
-# Whole sign-off: the layout to GDS and views, the sign-off command, then the own checks
-.PHONY: signoff
-signoff: gds final views picture
-	signoff run $(SIGNOFF_CONFIG) ; status=$$? ; $(MAKE) own_checks check_floorplan || status=1 ; exit $$status
+eco1_bench:
+	$(ECO_MAKE) bench
+
+eco1_route: final
+	$(ECO_MAKE) route check_route
+
+eco1_equivalence: eco1_route
+	$(ECO_MAKE) equivalence EQ_NETLIST=$(abspath build/eco1/route.v)
+
+ci: bench mutants coverage place early check_floorplan check_floorplan_fault final check_route check_route_fault \
+  equivalence eco1_bench eco1_route eco1_equivalence
+
+# Whole sign-off of one level: the layout to GDS and views, the sign-off command, then the own checks, the
+# floorplan check and the views check
+.PHONY: signoff signoff_level
+signoff_level: gds final views picture
+	status=0 ; signoff run $(SIGNOFF_CONFIG) || status=1 ; \
+	for check in own_checks check_floorplan check_views ; do $(MAKE) $$check || status=1 ; done ; \
+	exit $$status
+
+# Both levels, release 1.0 first
+signoff:
+	status=0 ; $(MAKE) signoff_level || status=1 ; $(ECO_MAKE) signoff_level || status=1 ; exit $$status
 
 include scripts/checks.mk
 include tools/equiv.mk

@@ -4,7 +4,7 @@ SHIFT_SDC := constraints/shift.sdc
 LAYOUT_INPUTS := $(FLOW_SETTINGS) flow/util.tcl $(FUNC_SDC) $(SHIFT_SDC)
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_CORNERS := SS TT FF
-LAYOUT_PICTURE := doc/layout.png
+LAYOUT_PICTURE ?= doc/layout.png
 EXTRACT_CORNERS := SS TT FF
 ROUTE_PARASITICS := $(EXTRACT_CORNERS:%=$(FLOW_DIR)/route_parasitics/%.spef)
 FINAL_PARASITICS := $(EXTRACT_CORNERS:%=$(FLOW_DIR)/parasitics/%.spef)
@@ -21,9 +21,6 @@ parasitics: $(FINAL_PARASITICS)
 gds: $(FLOW_DIR)/final.gds
 views: $(VIEWS_DIR)/dpd.lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/dpd_%.lib)
 picture: $(LAYOUT_PICTURE)
-
-$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def &: $(FLOW_DIR)/cts.odb $(LAYOUT_INPUTS) flow/route.tcl
-	$(call run_layout,flow/route.tcl) 2>&1 | tee $(FLOW_DIR)/route.log
 
 # Extract the routed DEF as sign-off does
 # The layout tool's own extractor reads about a tenth more capacitance than sign-off. OpenROAD's, with the
@@ -60,8 +57,8 @@ $(VIEWS_DIR)/dpd_%.lib $(VIEWS_DIR)/dpd_%.spef &: $(FLOW_DIR)/final.odb $(FLOW_D
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$* $(call run_layout,flow/views.tcl) 2>&1 | tee $(VIEWS_DIR)/views_$*.log
 
-$(LAYOUT_PICTURE): $(FLOW_DIR)/final.gds scripts/layout_picture.py
-	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd out=$@
+$(LAYOUT_PICTURE): $(FLOW_DIR)/final.gds scripts/layout_picture.py $(PICTURE_INPUTS)
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd out=$@ $(PICTURE_OPTIONS)
 
 clean_backend:
 	rm -rf $(FLOW_DIR)/final.gds $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.rpt $(FLOW_DIR)/parasitics $(FLOW_DIR)/route_parasitics $(VIEWS_DIR)

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# Source lists of the own simulations, from design.json
+# Source lists of the own simulations, from the design file
 
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -14,7 +15,8 @@ def main():
     if len(sys.argv) != 2 or sys.argv[1] not in ("rtl", "netlist", "models"):
         print("usage: bench_files.py rtl|netlist|models", file=sys.stderr)
         return 2
-    design = json.loads((ROOT / "design.json").read_text())
+    # DESIGN_JSON names another level's design file, such as an ECO's.
+    design = json.loads((ROOT / os.environ.get("DESIGN_JSON", "design.json")).read_text())
     bench = design["bench"]["files"]
 
     # RTL runs take every source and bench file. Netlist runs drop the RTL and the kit cells' RTL models,

@@ -8,7 +8,7 @@ FLOW_DIR ?= build/flow
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 
 # Name the flow's results by their full paths, which no rule of the flow matches, so that a check reads the
 # layout as it stands and never starts a flow stage. A missing result drops out of the prerequisites, and
@@ -26,10 +26,11 @@ CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := openroad -exit -no_init -threads 4
 CHECK_TCL_INPUTS := scripts/check_lib.tcl flow/settings.tcl
 KIT_CELLS := $(CHECKS_DIR)/cells/kit_primitives.v $(foreach vt,R L SL,$(CHECKS_DIR)/cells/kit_$(vt).v)
-RTL_FILES_ALL := $(shell python3 scripts/bench_files.py rtl)
-NETLIST_BENCH_FILES := $(shell python3 scripts/bench_files.py netlist)
-MACRO_MODELS := $(shell python3 scripts/bench_files.py models)
-BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+DESIGN_JSON ?= design.json
+RTL_FILES_ALL := $(shell DESIGN_JSON=$(DESIGN_JSON) python3 scripts/bench_files.py rtl)
+NETLIST_BENCH_FILES := $(shell DESIGN_JSON=$(DESIGN_JSON) python3 scripts/bench_files.py netlist)
+MACRO_MODELS := $(shell DESIGN_JSON=$(DESIGN_JSON) python3 scripts/bench_files.py models)
+BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['bench']['top'])")
 
 # Show only the result lines, and keep the whole log beside the results.
 check_lines = tee $(CHECKS_DIR)/$(1).log | grep --line-buffered '^$(2):'
@@ -213,14 +214,14 @@ scan_fault_run:
 # Four-state check of the control outputs
 
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
-XCHECK_BENCH := tb/dpd_xcheck_tb.sv
+XCHECK_BENCH ?= tb/dpd_xcheck_tb.sv
 XCHECK_TOP := dpd_xcheck_tb
 
 # Run the four-state testbench on the RTL and on a netlist: netlist, folder
 define xcheck_run
 	@mkdir -p $(2)
 	@test -f $(XCHECK_BENCH) || { echo "xcheck: FAIL  bench  missing $(XCHECK_BENCH)" ; exit 1 ; }
-	printf '%s\n' $(filter-out tb/%,$(RTL_FILES_ALL)) $(XCHECK_BENCH) > $(2)/rtl.f
+	printf '%s\n' $(filter-out tb/% %/tb/%,$(RTL_FILES_ALL)) $(XCHECK_BENCH) > $(2)/rtl.f
 	printf '%s\n' $(KIT_CELLS) $(MACRO_MODELS) $(1) $(XCHECK_BENCH) > $(2)/netlist.f
 	-$(call simulate,$(2)/rtl.f,$(XCHECK_TOP),1) > $(2)/rtl.log 2>&1
 	-$(call simulate_netlist,$(2)/netlist.f,$(XCHECK_TOP),1) > $(2)/netlist.log 2>&1
