@@ -17,3 +17,22 @@ dpd,setup_slack_ns,0.019092
 dpd,synth_cells,39963
 dpd,timed_endpoints,44855
 dpd,wire_length_um,280272
+dpd_eco1,bench_clip_event_hclk_cycles,4
+dpd_eco1,bench_latency_cycles,11
+dpd_eco1,bench_power_from_ns,8797
+dpd_eco1,bench_power_to_ns,10825
+dpd_eco1,bench_samples_per_cycle,8
+dpd_eco1,cell_area_um2,7198.6
+dpd_eco1,core_area_um2,20211.9
+dpd_eco1,die_area_um2,20879.1
+dpd_eco1,excepted_endpoints,646
+dpd_eco1,exceptions,21
+dpd_eco1,hold_slack_ns,0.010464
+dpd_eco1,latency_spread_cycles,0
+dpd_eco1,max_delays_ns,5.7163
+dpd_eco1,period_ns,0.6757
+dpd_eco1,power_mw,160.19
+dpd_eco1,setup_slack_ns,0.012625
+dpd_eco1,synth_cells,40086
+dpd_eco1,timed_endpoints,44950
+dpd_eco1,wire_length_um,281608
