@@ -52,3 +52,40 @@ $(FLOW_DIR)/cells_added.txt: $(FLOW_DIR)/final.def $(ECO_BASE_DIR)/final.def
 
 PICTURE_INPUTS := $(FLOW_DIR)/cells_added.txt
 PICTURE_OPTIONS := -rd def=$(FLOW_DIR)/final.def -rd highlight=$(FLOW_DIR)/cells_added.txt
+
+# Released runs on the ECO's netlist
+# The twelve runs of release 1.0's bench, unchanged, on the final netlist of the ECO. A run passes when the
+# bench prints BENCH PASS as its last word on the matter and never BENCH FAIL.
+LEVEL_CHECKS := released_runs
+RELEASED_DIR = $(CHECKS_DIR)/released
+RELEASED_FILES := $(shell DESIGN_JSON=design.json python3 scripts/bench_files.py netlist)
+RELEASED_RUNS := $(shell python3 -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
+
+# Run the released bench on a netlist: netlist, folder
+define released_run
+	@mkdir -p $(2)
+	@status=0 ; \
+	for test in $(RELEASED_RUNS) ; do \
+	  printf '%s\n' $(KIT_CELLS) $(RELEASED_FILES) $(1) +test=$$test > $(2)/$$test.f ; \
+	  $(call simulate_netlist,$(2)/$$test.f,$(BENCH_TOP),1) > $(2)/$$test.log 2>&1 ; \
+	  if grep -q 'BENCH FAIL' $(2)/$$test.log || ! grep -q 'BENCH PASS' $(2)/$$test.log ; then \
+	    echo "released_runs: FAIL  run/$$test  $$(grep -m1 'BENCH FAIL\|Error\|error' $(2)/$$test.log)" ; status=1 ; \
+	  else \
+	    echo "released_runs: pass  run/$$test  the released bench passes on $(notdir $(1))" ; \
+	  fi ; \
+	done ; \
+	exit $$status
+endef
+
+released_runs: $(KIT_CELLS)
+	$(call released_run,$(FINAL_NETLIST),$(RELEASED_DIR))
+
+# Leave dac_valid undriven in a copy of the netlist.
+released_runs_fault: $(KIT_CELLS)
+	@mkdir -p $(RELEASED_DIR)_fault
+	python3 scripts/make_bad_inputs.py netlist_cut $(FINAL_NETLIST) $(RELEASED_DIR)_fault/final.v output dac_valid
+	$(call expect_failure,released_runs,run/workload,$(CHECK_MAKE) released_runs_fault_run RELEASED_RUNS=workload)
+
+.PHONY: released_runs released_runs_fault released_runs_fault_run
+released_runs_fault_run:
+	$(call released_run,$(RELEASED_DIR)_fault/final.v,$(RELEASED_DIR)_fault)

@@ -20,7 +20,7 @@ SCAN_CHAINS ?= $(abspath $(FLOW_DIR)/scan_chains.txt)
 CHECK_PARASITICS ?= $(abspath $(FLOW_DIR)/parasitics)
 CHECK_CORNERS := SS TT FF
 CHECK_MODES := func shift
-OWN_CHECKS := clock_tree hold_cells idle_power slvt_share outline flat_timing scan_shift xcheck
+OWN_CHECKS := clock_tree hold_cells idle_power slvt_share outline flat_timing scan_shift xcheck $(LEVEL_CHECKS)
 
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_OPENROAD := openroad -exit -no_init -threads 4
