@@ -2,16 +2,30 @@ Integration notes
 =================
 
 ``dpd`` is delivered as one hardened level with its own sign-off. You place it as a
-macro in the channel and connect it as the interface specification describes. The
-figures on this page come from the release run (layout of the commit named in the
-README's status, cd89b5f), which is the sign-off command's run and the own
-checks on that layout.
+macro in the channel and connect it as the interface specification describes. This
+page describes release 1.1, which is release 1.0 with ECO 1 (the clipped-code event)
+made on its routed database. The figures come from the sign-off run and the own checks
+on the layouts of commit 66dde59 (release 1.1's final DEF sha256 15330374...), unless a
+figure names release 1.0's release run (layout of cd89b5f).
+
+What changed in release 1.1
+---------------------------
+
+- ``EVENTS`` bit 3, ``CODE_CLIPPED``, is set when a lane saturated a corrected code. It
+  reads 1 within 10 hclk cycles of the clipped code reaching ``dac_data``, for any hclk of
+  190 MHz or more at 1.48 GHz dclk (interface specification, "Clipped codes").
+- No port, pin, pin position, outline or latency changed. The LEF of release 1.1 equals
+  release 1.0's (an empty ``diff`` of the two ``dpd.lef`` files), so a chip floorplan made
+  with release 1.0 stays valid.
+- The timing views, the netlist, the SPEF and the scan chain list are new. Use release
+  1.1's set together.
+- Ten scan chains grew by the 19 new flops, and their inversions changed (see Scan).
 
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/flow/views/`` from the signed-off
-layout.
+``make LEVEL=eco1 views`` writes release 1.1's hand-off views under ``build/eco1/views/``
+from its signed-off layout (``make views`` writes release 1.0's under ``build/flow/views/``).
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +136,8 @@ The check fails where the view reads a port better than the block by more than 2
   2 ps stays under the 5 ps hold margin that the flow keeps on every path.
 - A pessimistic arc costs margin but cannot hide a failure. The model writer leaves
   out path exceptions with ``-through`` or ``-to``, which can only make arcs tighter,
-  and the largest pessimism (14.5 ps, setup of ``hwdata[8]`` at SS) is on AHB inputs with
-  at least 417 ps of setup slack against their budget. The limit of 25 ps admits it.
+  and the largest pessimism (14.4 ps, setup of ``hwdata[8]`` at SS) is on AHB inputs with
+  at least 391 ps of setup slack against their budget. The limit of 25 ps admits it.
 
 ``make check_views_fault`` takes 30 ps off the clock-to-output tables of ``dac_data[0]``
 in a copy of the SS view and expects the check to fail on that arc. It does, on the
@@ -138,14 +152,14 @@ latest clock-to-output, with the view 30.2 ps faster than the block.
      - Where
    * - SS
      - 0.7 ps
-     - 14.5 ps
+     - 14.4 ps
      - ``hwdata[8]`` setup
    * - TT
      - 0.4 ps
-     - 10.0 ps
+     - 9.9 ps
      - ``hwdata[8]`` setup
    * - FF
-     - 0.3 ps
+     - 0.2 ps
      - 7.6 ps
      - ``hwdata[8]`` setup
 
@@ -167,26 +181,26 @@ sign-off in functional mode.
      - Hold slack
    * - ``wave_*`` in
      - input delay 340 ps max, 60 ps min
-     - 57.3 ps (SS)
-     - 79.7 ps (FF)
+     - 57.1 ps (SS)
+     - 79.9 ps (FF)
    * - ``dac_*`` out
      - output delay 270 ps, DAC hold 40 ps
-     - 107.3 ps (SS)
-     - 41.1 ps (FF)
+     - 107.5 ps (SS)
+     - 40.9 ps (FF)
    * - ``adc_*`` in
      - input delay 760 ps max, 150 ps min
      - 851.5 ps (SS)
      - 77.0 ps (SS)
    * - AHB in
      - input delay 1.375 ns max, 0 min
-     - 417.2 ps (SS)
-     - 12.0 ps (FF)
+     - 391.1 ps (SS)
+     - 10.5 ps (FF)
    * - AHB out
      - output delay 1.375 ns max, 0 min
-     - 725.2 ps (SS)
-     - 121.8 ps (FF)
+     - 734.5 ps (SS)
+     - 121.9 ps (FF)
 
-``hresetn`` has 953.8 ps of recovery slack (SS) and 14.8 ps of removal slack (FF).
+``hresetn`` has 953.5 ps of recovery slack (SS) and 14.9 ps of removal slack (FF).
 ``drst_n`` and ``orst_n`` are bounded to one dclk period and have no port budget.
 
 Clocks
@@ -205,16 +219,16 @@ mean insertion delay of each corner.
      - Mean
      - Latest sink
    * - SS
-     - 301.2 ps
+     - 301.3 ps
      - 315.3 ps
    * - TT
-     - 221.3 ps
+     - 221.4 ps
      - 233.3 ps
    * - FF
      - 176.5 ps
      - 188.0 ps
 
-These are the own clock tree check's figures, taken over the 8,106 registers and 16
+These are the own clock tree check's figures, taken over the 8,120 registers and 16
 macro clock pins of dclk. Within the block, the skew is 20.2 ps on dclk and 16.2 ps on
 fclk (SS). The timing views give the ``dclk`` pin's earliest and latest clock-tree path,
 which a clock tree tool can take as the pin's insertion delay.
@@ -301,30 +315,48 @@ inactive. Clock ``sclk`` at up to 100 MHz. Sixteen chains run from ``scan_in[k]`
 ``scan_out[k]``, with a lockup latch wherever a chain passes from one clock tree to the
 next. In functional use, tie ``scan_mode`` and ``scan_en`` low.
 
-.. list-table:: Scan chains of the layout of commit cd89b5f
+.. list-table:: Scan chains of release 1.1 (layout of commit 66dde59)
    :header-rows: 1
 
    * - Chains
      - Flops
      - Lockup latches
-   * - 0 to 9
+     - Inverts end to end
+   * - 0, 3, 7
      - 578 each
      - none
-   * - 10, 11, 12
-     - 578 each
-     - 1 each
+     - no
+   * - 1, 2, 4, 5, 6, 8, 9
+     - 579 each
+     - none
+     - yes
+   * - 10
+     - 579
+     - 1
+     - yes
+   * - 11
+     - 578
+     - 1
+     - no
+   * - 12
+     - 584
+     - 1
+     - no
    * - 13
      - 568
      - 1
+     - no
    * - 14
      - 234
      - 2
+     - no
    * - 15
-     - 233
+     - 238
      - 1
+     - no
 
-Chain 15 inverts from end to end, and the others do not. ``dpd_scan_chains.txt`` lists
-every flop and latch in shift order.
+``dpd_scan_chains.txt`` lists every flop and latch in shift order, with the inversion at
+its input.
 
 The root muxes are AND-OR cells and are not glitch-free. A change of ``scan_mode``
 while either input of a mux is high cuts that pulse short or adds one, so ``scan_mode``
@@ -340,7 +372,7 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are the only supplies. The static IR drop was 2.03% on VDD and 2.23%
-on VSS against a limit of 3% (sign-off ``ir``, release run), with each supply fed at its
+on VSS against a limit of 3% (sign-off ``ir``), with each supply fed at its
 10 pins on M9. The macro power in that analysis comes from the macros' typical Liberty
 at the workload's activity and from the specification's estimates (3 mW per table
 macro, 1.5 mW per accumulator macro). It came to about 7.1 mW on each of the 16 table
@@ -353,17 +385,17 @@ macros and 2.5 mW on each of the 4 accumulator macros.
      - Value
      - Source
    * - Hold-fixing cells
-     - 3.44% of standard-cell area (247.6 of 7,187.4 um2)
-     - own check ``hold_cells``, release run
+     - 3.44% of standard-cell area (247.6 of 7,198.6 um2)
+     - own check ``hold_cells``
    * - Idle over full-load standard-cell power
-     - 3.1% (1.494 of 48.620 mW, TT)
-     - own check ``idle_power``, release run
+     - 3.1% (1.513 of 48.671 mW, TT)
+     - own check ``idle_power``
    * - SLVT cells
      - 4.9% of instances
-     - own check ``slvt_share``, release run
+     - own check ``slvt_share``
    * - Total power, workload test
-     - 160.1 mW (TT)
-     - sign-off ``power``, release run
+     - 160.2 mW (TT)
+     - sign-off ``power``
 
 Estimates
 ---------

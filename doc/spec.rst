@@ -109,8 +109,8 @@ the DAC samples the output.
      - partial sums
      - ``fr x C`` compressed with ``A x 2^10``, the code and the rounding constant
    * - n+9
-     - corrected code
-     - final add, shift, saturation
+     - corrected code, clip flag
+     - final add, shift, saturation; the flag is set when a corrected code saturated
    * - n+10
      - output register, beside the east pins
      - transport
@@ -297,6 +297,12 @@ datapath and the fitter are gated.
 Status returns to hclk through synchronizers (levels), toggle synchronizers (sticky
 events) and a Gray-coded counter (applied blocks). The register map and the rules
 for requests that meet on one resource are in the interface specification.
+
+From release 1.1 a sticky event, ``CODE_CLIPPED``, tells software that a lane
+saturated a corrected code. The eight lane flags are ORed on a free dclk branch into a
+toggle that flips at most once in 16 dclk cycles, so that hclk sees every change
+however often the lanes clip. The plan and review of this change are in "ECO 1:
+clipped-code event".
 
 Resets
 ------

@@ -139,3 +139,33 @@ standard-cell area with fill left out.
      - 0
      - 7,187
      - :doc:`release_1_0`
+   * - ECO 1, first patch (attempt 1)
+     - a31defe with per-flop stitching, placement by every neighbour and the first search
+     - GDS, partial sign-off
+     - +1.9 (routed DEF)
+     - 0
+     - +10.7 (routed DEF)
+     - 0
+     - 0
+     - 7,200
+     - :doc:`eco1`
+   * - ECO 1, cells by their drivers (attempt 2)
+     - a31defe with per-flop stitching and the first search
+     - GDS
+     - +6.7 (routed DEF)
+     - 0
+     - +10.8 (routed DEF)
+     - 0
+     - 0
+     - not measured
+     - :doc:`eco1`
+   * - ECO 1, proved decode matches (attempt 4)
+     - 66dde59
+     - sign-off with --record, SIGNOFF PASS
+     - +12.6 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 0
+     - 0
+     - 7,199
+     - :doc:`eco1`
