@@ -90,13 +90,16 @@ FLOORPLAN_DEF ?= $(FLOW_DIR)/floorplan.def
 
 .PHONY: bench mutants coverage early check_floorplan check_floorplan_fault check_route check_route_fault ci
 
-bench:
+# The ECO level runs on its patched copy of the sources, which BENCH_INPUTS names there.
+BENCH_INPUTS ?=
+
+bench: $(BENCH_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
-mutants:
+mutants: $(BENCH_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_DIR)/mutants
 
-coverage:
+coverage: $(BENCH_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_DIR)/coverage
 
 early: $(PLACED_DEF)

@@ -17,6 +17,8 @@ $(ECO_APPLIED): $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv)) $(ECO_PATCHES)
 
 $(RTL_FILES) $(ECO_SOURCE_DIR)/tb/dpd_xcheck_tb.sv: $(ECO_APPLIED) ;
 
+BENCH_INPUTS := $(ECO_APPLIED)
+
 # Find the patch
 # The cones of new and changed registers come from the patched RTL's synthesis, cut wherever the routed
 # netlist of release 1.0 already holds a net of the same function. Matches over up to 28 sources are proved
