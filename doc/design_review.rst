@@ -231,7 +231,7 @@ interface specification or the ECO's scripts before the patch was written.
      - moderate
      - the definition counts every corrected code, during a paused apply too, since its
        clip reaches the DAC; the logic qualifies the flag by the lane's table-read flag
-     - ``clip`` (a clip during a paused apply sets the bit)
+     - ``registers +clip`` (a clip during a paused apply sets the bit)
    * - E2
      - The draft put the lane flag at edge n+10, but the final sum only exists in the
        stage that ends at n+9. A flag beside the output register would sit about 195 um
@@ -239,7 +239,7 @@ interface specification or the ECO's scripts before the patch was written.
      - moderate
      - the flag loads at edge n+9 beside the corrected-code register; the toggle flips
        at n+10, the edge that puts the code on ``dac_data``; bound and hold text restated
-     - sign-off setup at SS on the ECO layout; ``clip`` (bound)
+     - sign-off setup at SS on the ECO layout; ``registers +clip`` (bound)
    * - E3
      - With the flag at n+10 the last word's flag is cleared only if the lane branch
        clocks once more after the output register, which the specification does not
@@ -248,7 +248,7 @@ interface specification or the ECO's scripts before the patch was written.
      - moderate
      - fixed by E2: edge n+10 must clock the last word into the output register, which
        reloads the flag with the next word's zero
-     - ``clip`` (bit stays clear after a clear once traffic stops)
+     - ``registers +clip`` (bit stays clear after a clear once traffic stops)
    * - E4
      - "The nearest leaf of its own clock tree" could put the hclk flops on the gated
        register-bank branch, which clocks only for shadow writes, or the toggle on the
@@ -256,7 +256,8 @@ interface specification or the ECO's scripts before the patch was written.
      - moderate
      - each new flop takes a leaf of the branch that clocks it in the patched netlist,
        found from the branch's driving gate: lane branch, free dclk, free hclk
-     - the ECO stage's log (branch of each new flop); ``clip`` with capture disabled
+     - the ECO stage's log (branch of each new flop); ``registers +clip`` with capture
+       disabled
    * - E5
      - The flag adds about 1.5 fF to the sum's top bits in a stage closed at +19 ps, and
        a repair of new cells only cannot speed up their drivers.
@@ -276,10 +277,11 @@ interface specification or the ECO's scripts before the patch was written.
        cycle of the change's passage, a clear on a detection edge, an access right
        after each reset, a paused apply, and a random start state.
      - moderate
-     - the ``clip`` run covers the bound, the clear, the paused apply and each reset in
-       mid-traffic; the remaining cases are listed as open in the ECO record where the
-       run does not reach them
-     - ``clip``; ``resets`` and ``reset_lengths`` unchanged
+     - the clip checks cover the bound, the clear on a setting edge, the paused apply,
+       each reset at its minimum length in clipping traffic and in each of 12 hclk cycles
+       of the event's passage, and a read in the first cycle after each reset; the
+       sign-off's gate-level runs start every run from random states
+     - ``registers +clip``; sign-off ``gatesim``
    * - E8
      - Each scan flop inverts, so a chain that takes new flops inverts every bit after
        them, and the release 1.0 list of orders and inversions no longer holds.

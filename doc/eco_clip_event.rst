@@ -198,10 +198,12 @@ check.
 Verification
 ------------
 
-The bench's model flags each clipped code. A directed run loads a table whose
-corrections drive codes past both ends of the range and checks the bound after the
-first clipped word, that the bit stays clear with a table that never clips and after the
-last clipped word when traffic stops, that a write of 1 clears it and a write of 0 does
-not, clips during a paused apply, and each reset in mid-traffic. The twelve runs of
-release 1.0 pass unchanged on the ECO's netlist. The design review of this plan and its
-cases are in the project's review table.
+The bench's model flags each clipped code. Directed checks at the end of the
+``registers`` run (``+test=registers +clip``, since the sign-off bench takes twelve runs
+at most) load a table whose corrections drive codes past both ends of the range and
+check the bound after the first clipped word, that the bit stays clear with a table that
+never clips and after the last clipped word when traffic stops, that a write of 1 clears
+it and a write of 0 does not, clips during a paused apply, and each reset in mid-traffic
+and in each cycle of the event's passage to hclk. The twelve runs of release 1.0 pass
+unchanged on the ECO's netlist. The design review of this plan and its cases are in the
+project's review table.

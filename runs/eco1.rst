@@ -190,9 +190,9 @@ and the twelve released bench runs, unchanged, on the ECO's final netlist (``rel
 Not checked
 -----------
 
-- The bench's clip phases were written from the specification and run on the RTL and on both
-  netlists by sign-off. They do not reset in every cycle of the event's passage to hclk, and do
-  not start from a random state, as review finding E7 asked; both are listed open in the README.
+- The bench's clip checks were written from the specification and run on the RTL and on both
+  netlists by sign-off, from random start states too. Their reset sweeps across the event's
+  passage to hclk (12 hclk cycles for each reset) see one phase of hclk against dclk only.
 - The patch search's 16 matches that rest on random signatures alone are covered by the two
   equivalence proofs (sign-off ``equiv`` and ``rtl``, and ``make LEVEL=eco1 equivalence``), not
   by the search itself.
