@@ -169,3 +169,13 @@ standard-cell area with fill left out.
      - 0
      - 7,199
      - :doc:`eco1`
+   * - release 1.1 (both levels)
+     - 683eb71, clean checkout
+     - make signoff, SIGNOFF PASS on both levels
+     - +12.6 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 0
+     - 0
+     - 7,199
+     - :doc:`eco1`

@@ -170,6 +170,27 @@ the extra load on its sum bit, which review finding E5 foresaw, and keeps +12.6 
 resizing of a release 1.0 cell. The shift-mode hold figure is now set by the new chain link into
 ``clip_pending``.
 
+Release run
+-----------
+
+A clean checkout of commit 683eb71, with its build folder empty, ran ``make signoff`` in 3,765 s.
+It rebuilt release 1.0 and then the ECO, ran both sign-off configurations, and ran the own
+checks, the floorplan check and the views check on both levels.
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make signoff exit 0 after 3765 s
+
+The final DEFs had the hashes of the recorded runs (45ce791b... for release 1.0 and 15330374...
+for release 1.1), both ``record`` checks passed, and the layout pictures came out equal to the
+committed ones. The bench of that commit holds the reset sweeps across the event's passage,
+which came after the recorded run; its mutant and coverage figures were unchanged (28 of 30 and
+18 of 20, 99.2% and 98.0%). ``.ci/run`` on a clean checkout of the same commit with HOME unset
+passed 14 of 14 steps in 1,064 s, of which the ECO's bench, routing and equivalence took 112,
+63 and 19 s.
+
 Views
 -----
 
