@@ -3,14 +3,22 @@
 set_units -time ps -capacitance fF
 
 # Clocks
-create_clock -name dclk -period 675.7 [get_ports dclk]
+# A speed grade's constraints set dclk_period and oclk_period before they read this file.
+if {![info exists dclk_period]} {
+  set dclk_period 675.7
+}
+set fclk_period [expr {2 * $dclk_period}]
+create_clock -name dclk -period $dclk_period [get_ports dclk]
 
 # Place fclk on the output of the scan mux behind the divider gate. The gate passes every other dclk
 # pulse, so fclk rises with dclk edges 1, 3, 5 and stays high for half a dclk period.
 set fclk_root [get_pins u_clock_reset/u_fclk_mux/u_ao/Y]
 create_generated_clock -name fclk -source [get_ports dclk] -edges {1 2 5} $fclk_root
 
-create_clock -name oclk -period 1689.2 [get_ports oclk]
+if {![info exists oclk_period]} {
+  set oclk_period 1689.2
+}
+create_clock -name oclk -period $oclk_period [get_ports oclk]
 create_clock -name hclk -period 2500.0 [get_ports hclk]
 
 set_clock_uncertainty -setup 20 [all_clocks]
@@ -88,33 +96,33 @@ set_output_delay {*}$hclk_mean -min 0 $ahb_outputs
 # Bound drst_n and orst_n to one dclk period and drop their hold checks, because each is asserted
 # asynchronously and released through its own reset synchronizer.
 set async_resets [get_ports {drst_n orst_n}]
-set_max_delay 675.7 -ignore_clock_latency -from $async_resets
+set_max_delay $dclk_period -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
 
 # Crossings between oclk and dclk
 # Bound the FIFO pointers and words to one dclk period both ways, so that a Gray pointer changes at most once
 # within the synchronizer's window, and drop hold, which has no meaning between unrelated clocks.
-set_max_delay 675.7 -ignore_clock_latency -from [get_clocks oclk] -to [get_clocks dclk]
-set_max_delay 675.7 -ignore_clock_latency -from [get_clocks dclk] -to [get_clocks oclk]
+set_max_delay $dclk_period -ignore_clock_latency -from [get_clocks oclk] -to [get_clocks dclk]
+set_max_delay $dclk_period -ignore_clock_latency -from [get_clocks dclk] -to [get_clocks oclk]
 set_false_path -hold -from [get_clocks oclk] -to [get_clocks dclk]
 set_false_path -hold -from [get_clocks dclk] -to [get_clocks oclk]
 
 # Crossings between hclk and dclk
 # Bound the commit and table handshakes and the status bits to one dclk period, because their held data must
 # settle before the request passes two synchronizer flops, and drop hold between the unrelated clocks.
-set_max_delay 675.7 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks dclk]
-set_max_delay 675.7 -ignore_clock_latency -from [get_clocks dclk] -to [get_clocks hclk]
+set_max_delay $dclk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks dclk]
+set_max_delay $dclk_period -ignore_clock_latency -from [get_clocks dclk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks dclk]
 set_false_path -hold -from [get_clocks dclk] -to [get_clocks hclk]
 
 # Crossings between hclk and fclk
 # Bound the fitter's commit handshake and status to one fclk period, for the same reason.
-set_max_delay 1351.4 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks fclk]
-set_max_delay 1351.4 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks hclk]
+set_max_delay $fclk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks fclk]
+set_max_delay $fclk_period -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks fclk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks hclk]
 
 # Crossing oclk to hclk
 # Bound the ADC reset level that the register bank reads to one oclk period, and drop its hold check.
-set_max_delay 1689.2 -ignore_clock_latency -from [get_clocks oclk] -to [get_clocks hclk]
+set_max_delay $oclk_period -ignore_clock_latency -from [get_clocks oclk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks oclk] -to [get_clocks hclk]
