@@ -68,14 +68,20 @@ set least_height [expr {$bank_rows * ($bank_height + $macro_halo) + $band_min}]
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $site_name]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area * $aspect_ratio)}]
-if {$core_height < $least_height} {
-  puts "floorplan: a core [format %.1f $core_height] um tall is raised to [format %.1f $least_height] um for $bank_rows bank rows"
-  set core_height $least_height
+# A level that must fit an outline already released gives its core size instead.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  puts "floorplan: the core keeps the released size"
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_height [expr {sqrt($core_area * $aspect_ratio)}]
+  if {$core_height < $least_height} {
+    puts "floorplan: a core [format %.1f $core_height] um tall is raised to [format %.1f $least_height] um for $bank_rows bank rows"
+    set core_height $least_height
+  }
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+  set core_width [expr {round($core_height / $aspect_ratio / $site_width) * $site_width}]
 }
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_height / $aspect_ratio / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name \
@@ -92,6 +98,9 @@ puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um,
 set centre_least [expr {4 * $accumulator_width + 4 * $channel_min}]
 set centre_width [expr {$core_width * ($shared_area + 4 * $accumulator_width * $accumulator_height) / ($cell_area + $macro_area)}]
 set centre_width [expr {max($centre_width, $centre_least)}]
+if {[info exists centre_column]} {
+  set centre_width $centre_column
+}
 set lane_width [expr {($core_width - $centre_width) / $lanes}]
 set west_lanes [expr {($lanes + 1) / 2}]
 set banks_across [expr {$two_rows ? 1 : 2}]
@@ -271,7 +280,36 @@ set_io_pin_constraint -pin_names $north_ports -region top:$centre_low-$centre_hi
 set_io_pin_constraint -pin_names [get_ports {wave_data[*]}] -group -order
 set_io_pin_constraint -pin_names [get_ports {dac_data[*]}] -group -order
 set_io_pin_constraint -pin_names [get_ports {adc_data[*]}] -group -order
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+if {[info exists pin_reference]} {
+  # Place every pin where the released layout has it
+  # The reference is a DEF of the released floorplan, with one rectangle a pin. Each shape is copied as it
+  # stands, in database units.
+  set channel [open $pin_reference]
+  set text [read $channel]
+  close $channel
+  set tech [ord::get_db_tech]
+  set pin_count 0
+  set pattern {- (\S+) \+ NET \S+ [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pattern $text] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: [file tail $pin_reference] has a pin $name that the netlist lacks"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus PLACED
+    incr pin_count
+  }
+  if {$pin_count != [llength [$block getBTerms]]} {
+    error "floorplan: [file tail $pin_reference] places $pin_count of [llength [$block getBTerms]] pins"
+  }
+  puts "floorplan: $pin_count pins placed as in [file tail $pin_reference]"
+} else {
+  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+}
 
 # Report and save
 puts "floorplan: [llength [$block getBTerms]] pins, macros placed: [llength $table_banks] banks, [llength $accumulators] accumulators"

@@ -26,6 +26,11 @@ estimate_parasitics -placement
 # around; its nets are held here, since the stitching stage builds and sizes that tree itself.
 set_dont_touch [get_nets $scan_enable_nets]
 
+# Add spare cells where a level asks for them
+if {[info exists spare_lane_cells]} {
+  source [file dirname [info script]]/spares.tcl
+}
+
 # Buffer ports and repair
 buffer_ports
 repair_design

@@ -5,7 +5,7 @@ set top dpd
 set root [file normalize [file dirname [info script]]/..]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$root/build/flow"}]
 set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$build_dir/synth.v"}]
-set func_sdc $root/constraints/func.sdc
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? [file join $root $::env(FUNC_SDC)] : "$root/constraints/func.sdc"}]
 
 # Platform
 if {[info exists ::env(PLATFORM_DIR)]} {
@@ -148,3 +148,8 @@ set parasitics_dir $build_dir/parasitics
 set views_dir $build_dir/views
 set view_corners {SS TT FF}
 set view_parasitics $parasitics_dir
+
+# Settings of a level that differ from these
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source [file join $root $::env(LEVEL_SETTINGS)]
+}

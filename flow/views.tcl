@@ -83,6 +83,24 @@ proc rewrite_obstructions {lef block} {
   puts "views: [dict size $straps] grid layer(s) blocked by strap, [llength [dict get $straps [lindex [dict keys $straps] 0]]] straps on the first"
 }
 
+# Read the functional constraints as one text
+# A speed grade's constraints set its period and then read the released file beside them. The views take
+# that file in place of the line that reads it, so that the chip team gets one file.
+proc expand_sdc {path} {
+  set channel [open $path]
+  set lines {}
+  foreach line [split [read -nonewline $channel] "\n"] {
+    if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
+      lappend lines {*}[expand_sdc [file join [file dirname $path] $name]]
+    } else {
+      lappend lines $line
+    }
+  }
+  close $channel
+  return $lines
+}
+set func_lines [expand_sdc $func_sdc]
+
 # Write the shared views
 # The session without a corner writes what all corners share.
 if {$corner eq ""} {
@@ -91,7 +109,9 @@ if {$corner eq ""} {
   file copy -force $build_dir/final.gds $views_dir/$top.gds
   file copy -force $build_dir/final.v $views_dir/$top.v
   file copy -force $build_dir/scan_chains.txt $views_dir/${top}_scan_chains.txt
-  file copy -force $func_sdc $views_dir/${top}_func.sdc
+  set channel [open $views_dir/${top}_func.sdc w]
+  puts $channel [join $func_lines "\n"]
+  close $channel
   file copy -force $root/constraints/shift.sdc $views_dir/${top}_shift.sdc
   puts "views: wrote $top.lef, $top.gds, $top.v, the scan chains and the constraints of both modes"
   exit
@@ -112,17 +132,15 @@ foreach lib [corner_libs $corner] {
 # own copy, because the corners run side by side.
 file mkdir $views_dir/model
 set model_sdc $views_dir/model/${top}_func_$corner.sdc
-set original [open $func_sdc]
 set copy [open $model_sdc w]
 set dropped 0
-while {[gets $original line] >= 0} {
+foreach line $func_lines {
   if {[string match "*set_driving_cell*" $line]} {
     incr dropped
     continue
   }
   puts $copy $line
 }
-close $original
 close $copy
 if {$dropped == 0} {
   error "views: no set_driving_cell line found in $func_sdc"
