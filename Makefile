@@ -20,17 +20,31 @@ CHECKS_DIR := $(FLOW_DIR)/checks
 EQ_DIR := $(FLOW_DIR)/eq
 export DESIGN_JSON := eco/design.json
 XCHECK_BENCH := $(FLOW_DIR)/src/tb/dpd_xcheck_tb.sv
+else ifeq ($(LEVEL),grade1600)
+FLOW_DIR := build/grade1600
+RTL_FILES := $(patsubst %,$(FLOW_DIR)/src/%,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/func_1600.sdc
+LEVEL_SETTINGS := grade1600/settings.tcl
+SIGNOFF_CONFIG := signoff/dpd_1600.toml
+SIGNOFF_DIR := build/signoff/grade1600
+LAYOUT_PICTURE := doc/layout_1600.png
+CHECKS_DIR := $(FLOW_DIR)/checks
+EQ_DIR := $(FLOW_DIR)/eq
+export DESIGN_JSON := grade1600/design.json
+XCHECK_BENCH := $(FLOW_DIR)/src/tb/dpd_xcheck_tb.sv
 else ifneq ($(LEVEL),base)
-$(error LEVEL is base or eco1)
+$(error LEVEL is base, eco1 or grade1600)
 endif
 
 # Physical flow
 
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-FLOW_SETTINGS := flow/settings.tcl
-FUNC_SDC := constraints/func.sdc
+FUNC_SDC ?= constraints/func.sdc
+LEVEL_SETTINGS ?=
+FLOW_SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS)
 export BUILD_DIR := $(abspath $(FLOW_DIR))
+export FUNC_SDC LEVEL_SETTINGS
 
 .PHONY: synth floorplan scan_swap pdn global_place stitch place cts clean_flow
 
@@ -50,6 +64,9 @@ $(FLOW_DIR)/synth.v: $(RTL_FILES) $(FUNC_SDC) $(FLOW_SETTINGS) tools/synth.tcl
 ifeq ($(LEVEL),eco1)
 include eco/eco1.mk
 else
+ifeq ($(LEVEL),grade1600)
+include grade1600/grade.mk
+endif
 $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def &: $(FLOW_DIR)/synth.v $(FUNC_SDC) $(FLOW_SETTINGS) flow/floorplan.tcl
 	$(call run_layout,flow/floorplan.tcl) 2>&1 | tee $(FLOW_DIR)/floorplan.log
 
@@ -65,7 +82,8 @@ $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/pdn.odb $(FUNC_SDC) $(FLOW_SETTINGS) f
 $(FLOW_DIR)/stitch.odb $(FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/global_place.odb $(FLOW_SETTINGS) flow/scan_stitch.tcl
 	$(call run_layout,flow/scan_stitch.tcl) 2>&1 | tee $(FLOW_DIR)/stitch.log
 
-$(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def &: $(FLOW_DIR)/stitch.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/place.tcl
+$(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def &: $(FLOW_DIR)/stitch.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/place.tcl \
+    flow/spares.tcl
 	$(call run_layout,flow/place.tcl) 2>&1 | tee $(FLOW_DIR)/place.log
 
 $(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/place.odb $(FUNC_SDC) $(FLOW_SETTINGS) flow/cts.tcl
@@ -169,8 +187,25 @@ eco1_route: final
 eco1_equivalence: eco1_route
 	$(ECO_MAKE) equivalence EQ_NETLIST=$(abspath build/eco1/route.v)
 
+# Release 1.2: the 1.6 GHz grade, implemented again from release 1.1's sources on release 1.0's outline and pins
+GRADE_MAKE := $(MAKE) --no-print-directory LEVEL=grade1600
+.PHONY: grade1600_bench grade1600_route grade1600_early grade1600_equivalence
+
+grade1600_bench:
+	$(GRADE_MAKE) bench
+
+grade1600_route: floorplan
+	$(GRADE_MAKE) route check_route
+
+grade1600_early: floorplan
+	$(GRADE_MAKE) early
+
+grade1600_equivalence: grade1600_route
+	$(GRADE_MAKE) final equivalence
+
 ci: bench mutants coverage place early check_floorplan check_floorplan_fault final check_route check_route_fault \
-  equivalence eco1_bench eco1_route eco1_equivalence
+  equivalence eco1_bench eco1_route eco1_equivalence grade1600_bench grade1600_route grade1600_early \
+  grade1600_equivalence
 
 # Whole sign-off of one level: the layout to GDS and views, the sign-off command, then the own checks, the
 # floorplan check and the views check
@@ -180,9 +215,10 @@ signoff_level: gds final views picture
 	for check in own_checks check_floorplan check_views ; do $(MAKE) $$check || status=1 ; done ; \
 	exit $$status
 
-# Both levels, release 1.0 first
+# Every level: release 1.0, then its ECO (release 1.1), then the 1.6 GHz grade (release 1.2)
 signoff:
-	status=0 ; $(MAKE) signoff_level || status=1 ; $(ECO_MAKE) signoff_level || status=1 ; exit $$status
+	status=0 ; $(MAKE) signoff_level || status=1 ; $(ECO_MAKE) signoff_level || status=1 ; \
+	$(GRADE_MAKE) signoff_level || status=1 ; exit $$status
 
 include scripts/checks.mk
 include tools/equiv.mk
