@@ -21,6 +21,37 @@ What changed in release 1.1
   1.1's set together.
 - Ten scan chains grew by the 19 new flops, and their inversions changed (see Scan).
 
+The 1.6 GHz grade (release 1.2)
+-------------------------------
+
+Release 1.2 is release 1.1's function implemented again with dclk at 1.6 GHz. It is a
+drop-in for the 1.48 GHz part in the chip floorplan: the outline, every pin position and
+the pin order are those of release 1.0, and its ``dpd.lef`` is the same file (an empty
+``diff`` against release 1.0's). The registers and the software interface do not change.
+
+What you change for the grade:
+
+- the clocks: ``dclk`` at 1.6 GHz from the DAC divider and ``oclk`` at 640 MHz from the
+  ADC, still exactly 2/5 of ``dclk``;
+- the constraints: take ``dpd_func.sdc`` from the grade's views (one file, with the
+  grade's periods) and its ``dpd_shift.sdc``;
+- the views: the grade's Liberty (SS, TT and FF, at 625 ps), netlist, SPEF, GDS and scan
+  chain list, used together;
+- the dclk insertion delay that the sequencer's and the DAC's clocks are balanced to,
+  taken from the grade's own clock tree check (the tree was built again).
+
+What you need not change: the outline, the pins, the pin order, the register map,
+the reset sequence in cycles, and the scan ports. Software must keep the loop delay that
+``cap_offset`` covers within 30.0 ns, and the ``CODE_CLIPPED`` bound of 10 hclk cycles
+holds for an hclk of 205 MHz or more (interface specification, "The 1.6 GHz grade").
+
+The grade's layout also holds 134 spare cells in 12 groups (one in the band of each
+lane, two in the centre column, two beside the AHB pins), each group tied low by its own
+tie cell, so that a later functional change can be made in metal alone. They are named
+``spare_GROUP_FUNCTION_N``.
+
+``make LEVEL=grade1600 views`` writes the grade's views under ``build/grade1600/views/``.
+
 Views
 -----
 

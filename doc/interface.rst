@@ -430,3 +430,36 @@ In shift mode, ``scan_mode`` and ``scan_en`` are high and every flip-flop is clo
 ``sclk``. Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. The chains invert,
 since the kit's scan flip-flop has only an inverted output, and their order and
 inversions are listed with the stitched netlist.
+
+The 1.6 GHz grade
+-----------------
+
+Release 1.2 has the same ports, pins, registers, reset rules and latency as release
+1.1. Only the clock rates and the figures that follow from them differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.48 GHz part
+     - 1.6 GHz grade
+   * - ``dclk``
+     - 1.48 GHz
+     - 1.6 GHz
+   * - ``oclk`` (2/5 of ``dclk``)
+     - 592 MHz
+     - 640 MHz
+   * - sample rate
+     - 11.84 GS/s
+     - 12.8 GS/s
+   * - loop delay that ``cap_offset`` covers (48 dclk cycles)
+     - 32.4 ns
+     - 30.0 ns
+   * - least hclk for the ``CODE_CLIPPED`` bound of 10 hclk cycles
+     - 190 MHz
+     - 205 MHz
+   * - ``drst_n`` minimum length (64 dclk cycles)
+     - 43 ns
+     - 40 ns
+
+The interface delays at the ports keep their picosecond values.

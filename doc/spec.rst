@@ -463,3 +463,52 @@ and SLVT is used only where a path needs it.
 IR drop. Static drop at most 3% per rail, with 3 mW per table macro and 1.5 mW per
 accumulator macro. The macros' Liberty gives about 4 mW each at full rate, so the grid
 keeps margin over these estimates.
+
+1.6 GHz grade
+-------------
+
+Release 1.2 is the same block at a faster grade: dclk at 1.6 GHz (625.0 ps), so eight
+samples per cycle give 12.8 GS/s per channel. Its function, registers, pipeline and
+latency (11 cycles, fixed) are those of release 1.1, and its outline and pins are those
+of release 1.0.
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+   * - dclk
+     - 1.6 GHz
+     - 625.0 ps
+   * - fclk
+     - 800 MHz (dclk / 2)
+     - 1250.0 ps
+   * - oclk
+     - 640 MHz (2/5 of dclk)
+     - 1562.5 ps
+   * - hclk
+     - 400 MHz
+     - 2500 ps
+   * - sclk
+     - 100 MHz
+     - 10 ns
+
+oclk stays at exactly 2/5 of dclk, because capture reads the FIFO on a fixed schedule of
+two words in five dclk cycles. The interface delays keep their picosecond values.
+
+dclk stage. The terms of the budget above (20 ps of uncertainty, 60 ps of skew, 38 ps of
+clock OCV and 90 ps for the scan flop) leave 417 ps at the late derate, which is 397 ps
+of logic and wire before it. With the 20 ps that the 1.48 GHz figure keeps aside, a
+stage holds about 377 ps. The macro read of 240 ps keeps a stage of its own, and every
+other rule of the pipeline stands.
+
+Capture range. ``cap_offset`` covers up to 48 dclk cycles of loop delay, which is 30.0 ns
+at 1.6 GHz (32.4 ns at 1.48 GHz).
+
+Clipped-code pacing. The toggle's hold-off of 16 dclk cycles lasts 10.0 ns, so hclk must
+run at 205 MHz or more for the synchronizer to see every change.
+
+Power. Dynamic power scales with the clock, so the grade's full-load power is about
+1.6 / 1.48 times release 1.1's. The IR-drop analysis takes 3.25 mW per table macro and
+1.65 mW per accumulator macro, the estimates above scaled to 1.6 GHz.
