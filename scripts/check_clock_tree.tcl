@@ -5,7 +5,7 @@ source [file dirname [info script]]/check_lib.tcl
 
 set corner [input_path CORNER SS]
 set mode [input_path MODE func]
-set sdc [input_path SDC $root/constraints/$mode.sdc]
+set sdc [input_path SDC [expr {$mode eq "func" ? $func_sdc : "$root/constraints/$mode.sdc"}]]
 set spef [input_path SPEF $root/build/flow/parasitics/$corner.spef]
 set limits {dclk {60 380} fclk {60 450}}
 

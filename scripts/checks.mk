@@ -93,7 +93,7 @@ clock_tree_fault:
 	@mkdir -p $(CHECKS_DIR)/faults
 	python3 scripts/make_bad_inputs.py spef_scale $(CHECK_PARASITICS)/SS.spef $(CHECKS_DIR)/faults/clock_leaf.spef '^clknet_leaf_1__' 300
 	$(call expect_failure,clock_tree,skew/,MODE=func CORNER=SS DEF=$(FINAL_DEF) SPEF=$(CHECKS_DIR)/faults/clock_leaf.spef $(CHECK_OPENROAD) scripts/check_clock_tree.tcl)
-	{ cat $(FUNC_SDC) ; echo 'set_max_transition 5 -clock_path [all_clocks]' ; } > $(CHECKS_DIR)/faults/clock_slew.sdc
+	{ echo 'source $(abspath $(FUNC_SDC))' ; echo 'set_max_transition 5 -clock_path [all_clocks]' ; } > $(CHECKS_DIR)/faults/clock_slew.sdc
 	$(call expect_failure,clock_tree,slew/,MODE=func CORNER=SS SDC=$(CHECKS_DIR)/faults/clock_slew.sdc DEF=$(FINAL_DEF) SPEF=$(CHECK_PARASITICS)/SS.spef $(CHECK_OPENROAD) scripts/check_clock_tree.tcl)
 
 # Hold cells
