@@ -301,3 +301,74 @@ interface specification or the ECO's scripts before the patch was written.
      - sign-off's RTL check and the equivalence target compare the ECO netlist with the
        patched RTL
      - sign-off ``rtl`` and ``equiv``; ``make LEVEL=eco1 equivalence``
+
+Review of the 1.6 GHz grade
+---------------------------
+
+The plan of release 1.2 (the 1.6 GHz grade) was reviewed by one reviewer who had no part
+in it, with the requirements, the specification and the plan. The reviewer timed the
+grade's first layout at 625 ps, one corner to a session, and worked the stage budget,
+the macro read, the 2:1 crossings and the commit bus at FF, DAC hold, scan shift, the
+capture range and the cycle counts in nanoseconds. No timing case failed. The rows below
+were fixed in the plan, the specification, the interface specification and the
+integration notes, or in the grade's settings and the scan shift check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The 30 spare scan flops are on no chain, so the scan shift check fails its coverage
+       (8,568 of 8,598 scan flops on a chain) and ``make signoff`` cannot pass.
+     - serious
+     - the scan shift check leaves out flops named ``spare_*`` that are on no chain and says
+       how many; any other flop off the chains still fails it. A change that uses a spare
+       flop clocks it and stitches it in metal
+     - own check ``scan_shift`` on the grade
+   * - G2
+     - "The loop must fit in 30.0 ns" counts the block's own share (about 200 of the 383
+       samples) as if it were outside, so the chip team would allow 16 ns too much.
+     - moderate
+     - the plan, the interface table and the integration notes give the delay outside the
+       block: about 14.3 ns at 1.6 GHz, 15.5 ns at 1.48 GHz
+     - not covered by a run: the released bench is kept unchanged and calibrates one loop
+       delay (``capture``, ``cap_offset`` 260 to 264)
+   * - G3
+     - The spare mix does not hold the 1.1 change it was sized from: no OR5, AND4 or
+       OA331, AO332 only 40 um away beside the AHB pins, 18 of the 21 inverters, and every
+       spare RVT where 24 of the 81 cells of 1.1 were LVT.
+     - moderate
+     - the centre groups add an OR5, an AND4, an OA331, an AO332 and two inverters each
+       (146 spares in all); the spares stay RVT as the grade asks, and the plan says that a
+       lane-flag change on an RVT spare must check its stage
+     - the grade's DEF, listed by ``scripts/def_cells.py named spare_`` and drawn in the
+       layout picture; no mapping run of the 1.1 patch onto the spares was made
+   * - G4
+     - The budget's 90 ps flop term is low for flops that drive a multiplier's recoding
+       (127 ps clock to output and 33 ps of setup), and the "20 ps aside" was not what the
+       specification did: its 425 ps is 467.7 / 1.10.
+     - minor
+     - the budget divides by 1.10 (379 ps at 625 ps) and states the heavier flop term and
+       the real skew that pays for it
+     - the path reading at SS on the grade's final layout; sign-off setup at SS
+   * - G5
+     - The ``CODE_CLIPPED`` bound of 10 hclk cycles fails for a fast hclk: the 15 dclk cycles
+       of hold-off and five hclk edges must fit in 10 hclk cycles, so hclk at most 533 MHz
+       at 1.6 GHz (493 MHz at 1.48 GHz); "205 MHz or more" is false at 600 MHz.
+     - minor
+     - the interface specification, the specification and the integration notes give the
+       range, 205 to 533 MHz (190 to 493 MHz at 1.48 GHz)
+     - not covered by a run: the bench runs hclk at 400 MHz only
+   * - G6
+     - Text errors: the fitter's -57 ps in 1.1 is a 1237 ps data path with 17.8 ps of net
+       skew, not 57 ps of skew; the stage edges of the final add and the compress were one
+       late; the macro read's 137 ps was given to the address wire; the spare area was
+       about 20 um2, not 45; the solve time at 800 MHz is 29.4 us, not 32 us.
+     - minor
+     - corrected in the plan and the specification
+     - the path reading of 1.1 at 625 ps

@@ -57,8 +57,9 @@ the period.
 Stage budget
 ------------
 
-The terms are those of the specification's budget at 675.7 ps. The 5% late derate
-applies to the logic and wire of the stage as well, so the last line divides by 1.05.
+The terms are those of the specification's budget at 675.7 ps. The specification divides
+what the clock terms leave by 1.10, for the 5% late derate on the data and 5% of margin,
+and gets its 425 ps that way.
 
 .. list-table::
    :header-rows: 1
@@ -81,21 +82,30 @@ applies to the logic and wire of the stage as well, so the last line divides by 
    * - scan flop clock-to-output and setup
      - 90 ps
      - 90 ps
-   * - left for logic and wire at the late derate
+   * - left for logic and wire
      - 467.7 ps
      - 417.0 ps
-   * - logic and wire before the derate
-     - 445 ps
-     - 397 ps
+   * - logic and wire (divided by 1.10)
+     - 425 ps
+     - 379 ps
 
-The specification quotes about 425 ps for the 1.48 GHz part, 20 ps under the sum of its
-own terms. The grade keeps the same 20 ps aside, so a dclk stage holds about 377 ps of
-logic and wire. The macro read (218 ps typical, 240 ps with the 10% derate) still fits
-a stage of its own with about 137 ps for the address wire and the macro's setup, the
-multiplies keep two stages each, and the cross-die transport keeps the first and last
-stages. An fclk stage holds 1250 - 208 = 1042 ps before the derate, about 990 ps of
-logic and wire. The fitter's weight-times-error multiply takes one fclk stage and is
-the longest logic of the block.
+A dclk stage of the grade therefore holds about 379 ps of logic and wire. The macro read
+(218 ps typical, 240 ps with the 10% derate) still fits the stage of edge n+4, with about
+139 ps left for the read-data wire, the odd-row swap and the corner flop's setup; the
+address wire and the macro's setup belong to the stage before it. The multiplies keep
+two stages each, and the cross-die transport keeps the first and last stages.
+
+The 90 ps flop term holds for a flop with a light load. A flop that drives a multiplier's
+recoding (about 20 fF) takes about 127 ps from clock to output and 33 ps of setup, about
+160 ps in all, which would leave a 379 ps stage about 48 ps short if the clock terms were
+all spent. The clock tree keeps the real skew between related flops far below 60 ps
+(about 16 ps on the worst lane stage once the common clock path is credited), which pays
+for the heavier flop. The path reading after every clock-tree change checks that this
+holds.
+
+An fclk stage holds (1250 - 208) / 1.10 = 947 ps. The fitter's weight-times-error multiply
+takes one fclk stage and is the longest logic of the block (about 980 ps in the 1.1
+layout, which is why it fails there).
 
 Path reading of release 1.1 at 625 ps
 -------------------------------------
@@ -117,8 +127,8 @@ launch and capture edges coincide in both grades.
    * - fitter, weight times error (fclk)
      - 4
      - -57.0 ps
-     - 28 (11 RVT, 14 LVT, 3 SLVT); the capture leaf is 57 ps earlier than the launch leaf
-   * - lane, final add and saturation (edge n+10)
+     - 28 (11 RVT, 14 LVT, 3 SLVT); 1237 ps from clock to D, and 17.8 ps of net clock skew
+   * - lane, final add and saturation (edge n+9)
      - 28
      - -38.1 ps
      - 17 (3 RVT, 8 LVT, 6 SLVT), lane 0
@@ -126,7 +136,7 @@ launch and capture edges coincide in both grades.
      - 29
      - -32.0 ps
      - 16 (3 RVT, 10 LVT, 3 SLVT), lane 3
-   * - lane, ``fr x (b - a)`` compress (edge n+9)
+   * - lane, ``fr x C`` compress (edge n+8)
      - 226
      - -29.5 ps
      - 10 to 14, mostly RVT, lanes 4 and 7
@@ -167,8 +177,10 @@ implementation, for these reasons:
   fitter. With the placement locked, each needs swaps on paths that are already partly
   SLVT, and the resized cells have no room to grow in a band that the 1.0 run already
   filled.
-- The fitter's worst path loses 57 ps to the skew between two leaves of the fitter
-  branch. A timing ECO that keeps the clock tree cannot recover that.
+- The fitter's worst path is a multiply of 1237 ps in one fclk stage, mapped for 1351 ps.
+  Vt swaps on 28 cells in series with the placement locked would have to find 57 ps on
+  a path that is already a third SLVT in places, while synthesis at the new period can
+  restructure it.
 - The grade must carry spare cells spread over the lanes, the centre and the AHB block.
   A new placement gives them their sites from the start, instead of squeezing them
   into the fill of a routed block.
@@ -192,9 +204,9 @@ Spare cells
 
 The grade's next functional change should need metal only. The spare cells follow
 what the 1.1 ECO added: 81 cells, of which 19 flops (one in each lane and 11 in the
-centre and the AHB block), 29 inverters, 11 AND-OR cells and a few wide AND, OR and
-AND-OR cells for the read mux and the pacing logic. About 24 of them sat in the lane
-columns, 31 in the centre column and 26 beside the AHB block.
+centre and the AHB block), 29 inverters, 11 AND-OR cells and the wide gates of the read
+mux and the pacing logic (two OR5, an AND4, an OA331 and three AO332). About 24 of them
+sat in the lane columns, 31 in the centre column and 26 beside the AHB block.
 
 .. list-table::
    :header-rows: 1
@@ -209,22 +221,29 @@ columns, 31 in the centre column and 26 beside the AHB block.
      - 8 x 8 = 64
    * - ``spare_centre_west``, ``spare_centre_east``
      - the band of the centre column, at a third and two thirds of its width
-     - 4 scan flops, 5 INVx1, 3 AND3, 2 AO21, AO32, OR3, AND2, OR2, XNOR2, AO221
-     - 2 x 20 = 40
+     - 4 scan flops, 7 INVx1, 3 AND3, 2 AO21, AO32, AO332, OA331, OR5, AND4, OR3, AND2, OR2,
+       XNOR2, AO221
+     - 2 x 26 = 52
    * - ``spare_ahb_west``, ``spare_ahb_east``
      - 6 um inside the north edge of the centre column, beside the AHB pins
      - 3 scan flops, 4 INVx1, 2 AO21, 2 AO332, NAND2, NOR2, AND2, OR3
      - 2 x 15 = 30
 
 Each lane group holds twice the lane's share of the 1.1 change, and the centre and AHB
-groups together about 1.3 times theirs, so 134 cells in all (1.65 times the 1.1 patch),
-about 45 um2. Every cell is RVT, and every input, clock pins included, is tied low by
-the group's own tie cell (``spare_GROUP_tie``, net ``spare_GROUP_low``). The cells and the
-tie nets are marked do-not-touch, so timing repair neither sizes nor removes them, and
-legalization places them at the free sites nearest their group's centre. A cell is
-named ``spare_GROUP_FUNCTION_N`` (for example ``spare_lane3_AO21x1_2``), so a later ECO's
-``[frozen]`` table can list the cells that it uses with ``spare_*``. The scan flops are in
-no chain.
+groups together about 1.4 times theirs, with every kind of cell that the change used
+there, so 146 cells in all (1.8 times the 1.1 patch), about 22 um2 with the ties. Every
+cell is RVT, and every input, clock pins included, is tied low by the group's own tie
+cell (``spare_GROUP_tie``, net ``spare_GROUP_low``). The cells and the tie nets are marked
+do-not-touch, so timing repair neither sizes nor removes them, and legalization places
+them at the free sites nearest their group's centre. A cell is named
+``spare_GROUP_FUNCTION_N`` (for example ``spare_lane3_AO21x1_2``), so a later ECO's
+``[frozen]`` table can list the cells that it uses with ``spare_*``.
+
+The spare flops are in no chain and their clocks are tied low, so the scan shift check
+leaves them out by name. A change that uses one connects its clock to the nearest leaf
+of its branch and stitches it into a chain of that branch in metal, as ECO 1 did with
+its new flops. The 1.1 lane flag used LVT cells at the lane's last stage; a spare in
+that place is RVT, which costs a few picoseconds that the change must check.
 
 Estimates
 ---------
@@ -244,18 +263,27 @@ leakage for the extra SLVT cells. The idle ratio stays about 3%, since the same
 branches stop. The drop analysis takes the macro estimates scaled to 1.6 GHz (3.25 mW
 for a table macro and 1.65 mW for an accumulator macro).
 
-Capture range. ``cap_offset`` spans up to 48 dclk cycles of loop delay. At 1.6 GHz that
-is 30.0 ns, against 32.4 ns at 1.48 GHz, so the delay from the DAC through the ADC and
-back must fit in 30.0 ns.
+Capture range. ``cap_offset`` spans up to 383 samples of loop delay, counted from the
+input register: 29.9 ns at 12.8 GS/s, against 32.4 ns at 11.84 GS/s. The block's own
+share of that loop (the 11-cycle pipeline, the FIFO and its alignment) is about 200
+samples, as the bench's capture run calibrates ``cap_offset`` to 260 to 264 with 64
+samples of delay outside the block. The delay outside the block, from the DAC through
+the ADC, must therefore fit in about (383 - 200) / 12.8 = 14.3 ns at 1.6 GHz, against
+15.5 ns at 1.48 GHz, less the eight samples by which an alignment can move.
 
 Clipped-code pacing. The clip toggle flips at most once in 16 dclk cycles, which is
 10.0 ns at 1.6 GHz (10.8 ns at 1.48 GHz). The synchronizer sees every change for any
-hclk of 205 MHz or more, and the bound of 10 hclk cycles from the clipped code to a read
-of ``CODE_CLIPPED`` holds at 400 MHz.
+hclk of 205 MHz or more. The bound of 10 hclk cycles from the clipped code to a read of
+``CODE_CLIPPED`` also needs the 15 dclk cycles of hold-off and the five hclk edges that
+follow to fit in 10 hclk cycles: 9.375 ns + 5 T <= 10 T, so hclk at most 533 MHz at the
+grade (493 MHz at 1.48 GHz). At 400 MHz both hold.
 
 Resets. The minimum lengths are counted in cycles and stay as they are. The dclk reset
 of 64 cycles lasts 40 ns, still longer than the 10 ns that hclk needs to see it and drop
 its requests.
+
+Solve. A solve takes at most 23,556 fclk cycles, which is 29.4 us at 800 MHz (32 us at
+740 MHz).
 
 Building and checking
 ---------------------

@@ -12,8 +12,8 @@ What changed in release 1.1
 ---------------------------
 
 - ``EVENTS`` bit 3, ``CODE_CLIPPED``, is set when a lane saturated a corrected code. It
-  reads 1 within 10 hclk cycles of the clipped code reaching ``dac_data``, for any hclk of
-  190 MHz or more at 1.48 GHz dclk (interface specification, "Clipped codes").
+  reads 1 within 10 hclk cycles of the clipped code reaching ``dac_data``, for any hclk from
+  190 to 493 MHz at 1.48 GHz dclk (interface specification, "Clipped codes").
 - No port, pin, pin position, outline or latency changed. The LEF of release 1.1 equals
   release 1.0's (an empty ``diff`` of the two ``dpd.lef`` files), so a chip floorplan made
   with release 1.0 stays valid.
@@ -41,11 +41,12 @@ What you change for the grade:
   taken from the grade's own clock tree check (the tree was built again).
 
 What you need not change: the outline, the pins, the pin order, the register map,
-the reset sequence in cycles, and the scan ports. Software must keep the loop delay that
-``cap_offset`` covers within 30.0 ns, and the ``CODE_CLIPPED`` bound of 10 hclk cycles
-holds for an hclk of 205 MHz or more (interface specification, "The 1.6 GHz grade").
+the reset sequence in cycles, and the scan ports. The delay from the DAC through the ADC,
+outside the block, must fit in about 14.3 ns for ``cap_offset`` to cover the loop (about
+15.5 ns at 1.48 GHz), and the ``CODE_CLIPPED`` bound of 10 hclk cycles holds for an hclk
+from 205 to 533 MHz (interface specification, "The 1.6 GHz grade").
 
-The grade's layout also holds 134 spare cells in 12 groups (one in the band of each
+The grade's layout also holds 146 spare cells in 12 groups (one in the band of each
 lane, two in the centre column, two beside the AHB pins), each group tied low by its own
 tie cell, so that a later functional change can be made in metal alone. They are named
 ``spare_GROUP_FUNCTION_N``.

@@ -247,7 +247,7 @@ Count from the dclk edge at which the first clipped code appears on ``dac_data``
 read of ``EVENTS`` whose address phase is sampled 10 hclk cycles or more after that edge
 returns ``CODE_CLIPPED`` set, unless the bit was cleared in between by a write or an hclk
 reset that followed that edge. The bound holds at the specified clock frequencies, and
-for any hclk of 190 MHz or more.
+for any hclk from 190 MHz to 493 MHz at 1.48 GHz dclk.
 
 - A dclk reset keeps the bit. A code that appears on ``dac_data`` less than 10 hclk
   cycles before ``drst_n`` falls may not set it, and words that are in the lanes when the
@@ -452,12 +452,15 @@ Release 1.2 has the same ports, pins, registers, reset rules and latency as rele
    * - sample rate
      - 11.84 GS/s
      - 12.8 GS/s
-   * - loop delay that ``cap_offset`` covers (48 dclk cycles)
+   * - loop delay that ``cap_offset`` covers (383 samples, about 48 dclk cycles)
      - 32.4 ns
-     - 30.0 ns
-   * - least hclk for the ``CODE_CLIPPED`` bound of 10 hclk cycles
-     - 190 MHz
-     - 205 MHz
+     - 29.9 ns
+   * - of that, the delay outside the block (DAC to ADC)
+     - about 15.5 ns
+     - about 14.3 ns
+   * - hclk range for the ``CODE_CLIPPED`` bound of 10 hclk cycles
+     - 190 to 493 MHz
+     - 205 to 533 MHz
    * - ``drst_n`` minimum length (64 dclk cycles)
      - 43 ns
      - 40 ns

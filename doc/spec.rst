@@ -498,16 +498,22 @@ oclk stays at exactly 2/5 of dclk, because capture reads the FIFO on a fixed sch
 two words in five dclk cycles. The interface delays keep their picosecond values.
 
 dclk stage. The terms of the budget above (20 ps of uncertainty, 60 ps of skew, 38 ps of
-clock OCV and 90 ps for the scan flop) leave 417 ps at the late derate, which is 397 ps
-of logic and wire before it. With the 20 ps that the 1.48 GHz figure keeps aside, a
-stage holds about 377 ps. The macro read of 240 ps keeps a stage of its own, and every
-other rule of the pipeline stands.
+clock OCV and 90 ps for the scan flop) leave 417 ps, and divided by 1.10 as above that
+is about 379 ps of logic and wire in a stage. The macro read of 240 ps keeps a stage of
+its own, and every other rule of the pipeline stands. A flop that drives a multiplier's
+recoding takes about 160 ps rather than 90, which the real skew between related flops,
+far below 60 ps, pays for.
 
-Capture range. ``cap_offset`` covers up to 48 dclk cycles of loop delay, which is 30.0 ns
-at 1.6 GHz (32.4 ns at 1.48 GHz).
+Capture range. ``cap_offset`` covers up to 383 samples of loop delay from the input
+register, which is 29.9 ns at 12.8 GS/s (32.4 ns at 11.84 GS/s). About 200 samples of it
+are the block's own, so the delay outside the block must fit in about 14.3 ns at
+1.6 GHz (15.5 ns at 1.48 GHz).
 
 Clipped-code pacing. The toggle's hold-off of 16 dclk cycles lasts 10.0 ns, so hclk must
-run at 205 MHz or more for the synchronizer to see every change.
+run at 205 MHz or more for the synchronizer to see every change, and at 533 MHz or less
+for the bound of 10 hclk cycles.
+
+Solve. A solve takes at most 23,556 fclk cycles, 29.4 us at 800 MHz.
 
 Power. Dynamic power scales with the clock, so the grade's full-load power is about
 1.6 / 1.48 times release 1.1's. The IR-drop analysis takes 3.25 mW per table macro and
