@@ -21,7 +21,8 @@ OUTPUT_GROUPS = {
 # Lines of the model's constraints that the comparison replaces or cannot read in the wrapper
 PORT_BUDGET = re.compile(r"set_input_delay|set_output_delay|at_mean_arrival|/opt/signoff/")
 ABSTRACT_KEEP = re.compile(r"^\s*(set_units|create_clock|set_clock_uncertainty|set_case_analysis|set_load|"
-                           r"if \{\[info exists ::clock_tree_built|\s*set_propagated_clock|\})")
+                           r"if \{\[info exists ::clock_tree_built|\s*set_propagated_clock|\}|"
+                           r"if \{!\[info exists [a-z]+_period\]|set [a-z]+_period )")
 
 failures = 0
 
