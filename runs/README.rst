@@ -179,3 +179,33 @@ standard-cell area with fill left out.
      - 0
      - 7,199
      - :doc:`eco1`
+   * - 1.6 GHz grade, path reading of release 1.1 at 625 ps
+     - 1fd9464 on the 1.1 final layout
+     - timing only
+     - -57.0 (routed DEF)
+     - -3,699
+     - +10.5 (routed DEF)
+     - 0
+     - 0
+     - 7,199
+     - :doc:`grade_1600`
+   * - 1.6 GHz grade, first implementation (attempt 1)
+     - c9744db, first with oclk at 1689.2 ps, then at 2/5 of dclk
+     - sign-off, SIGNOFF PASS after the oclk fix
+     - +6.9 (sign-off)
+     - 0
+     - +10.1 (sign-off, shift FF)
+     - 0
+     - 0
+     - 7,259
+     - :doc:`grade_1600`
+   * - 1.6 GHz grade, reviewed spare mix (attempt 2)
+     - 6b8126c
+     - sign-off with --record, SIGNOFF PASS
+     - +23.3 (sign-off)
+     - 0
+     - +11.8 (sign-off, func FF)
+     - 0
+     - 0
+     - 7,266
+     - :doc:`grade_1600`

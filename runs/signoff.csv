@@ -17,6 +17,25 @@ dpd,setup_slack_ns,0.019092
 dpd,synth_cells,39963
 dpd,timed_endpoints,44855
 dpd,wire_length_um,280272
+dpd_1600,bench_clip_event_hclk_cycles,4
+dpd_1600,bench_latency_cycles,11
+dpd_1600,bench_power_from_ns,8004
+dpd_1600,bench_power_to_ns,9882
+dpd_1600,bench_samples_per_cycle,8
+dpd_1600,cell_area_um2,7266.1
+dpd_1600,core_area_um2,20211.9
+dpd_1600,die_area_um2,20879.1
+dpd_1600,excepted_endpoints,646
+dpd_1600,exceptions,21
+dpd_1600,hold_slack_ns,0.011789
+dpd_1600,latency_spread_cycles,0
+dpd_1600,max_delays_ns,5.4375
+dpd_1600,period_ns,0.625
+dpd_1600,power_mw,173.506
+dpd_1600,setup_slack_ns,0.023319
+dpd_1600,synth_cells,39556
+dpd_1600,timed_endpoints,44950
+dpd_1600,wire_length_um,282552
 dpd_eco1,bench_clip_event_hclk_cycles,4
 dpd_eco1,bench_latency_cycles,11
 dpd_eco1,bench_power_from_ns,8797
