@@ -4,7 +4,7 @@ Integration notes
 ``dpd`` is delivered as one hardened level with its own sign-off. You place it as a
 macro in the channel and connect it as the interface specification describes. This
 page describes release 1.1, which is release 1.0 with ECO 1 (the clipped-code event)
-made on its routed database. The figures come from the sign-off run and the own checks
+made on its routed database, and then what differs in release 1.2, the 1.6 GHz grade. The figures come from the sign-off run and the own checks
 on the layouts of commit 66dde59 (release 1.1's final DEF sha256 15330374...), unless a
 figure names release 1.0's release run (layout of cd89b5f).
 
@@ -38,7 +38,27 @@ What you change for the grade:
 - the views: the grade's Liberty (SS, TT and FF, at 625 ps), netlist, SPEF, GDS and scan
   chain list, used together;
 - the dclk insertion delay that the sequencer's and the DAC's clocks are balanced to,
-  taken from the grade's own clock tree check (the tree was built again).
+  because the tree was built again:
+
+.. list-table:: dclk insertion delay of the grade from the pin, functional mode
+   :header-rows: 1
+
+   * - Corner
+     - Mean
+     - Latest sink
+   * - SS
+     - 304.9 ps
+     - 320.4 ps
+   * - TT
+     - 225.0 ps
+     - 239.3 ps
+   * - FF
+     - 180.1 ps
+     - 194.2 ps
+
+These are the own clock tree check's figures on the grade's layout of commit 6b8126c.
+The grade's scan chains were stitched again (16 chains: thirteen of 579 flops, one of 569 and two of 236), so take
+their order and inversions from the grade's ``dpd_scan_chains.txt``.
 
 What you need not change: the outline, the pins, the pin order, the register map,
 the reset sequence in cycles, and the scan ports. The delay from the DAC through the ADC,

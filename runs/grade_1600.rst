@@ -89,6 +89,13 @@ Setup is +23.3 ps at SS, and the worst paths are again the waveform inputs
 Hold is +11.8 ps (func, FF) and +13.1 ps (shift, FF). The survivors of the mutants are
 those of release 1.1 (17, 25, 98 and 103).
 
+The grade's abstract against release 1.0's:
+
+.. code-block:: text
+
+   $ diff build/flow/views/dpd.lef build/grade1600/views/dpd.lef && echo same
+   same
+
 Every own check passed on the layout, and the floorplan check and the views check too:
 
 .. code-block:: text
