@@ -209,3 +209,13 @@ standard-cell area with fill left out.
      - 0
      - 7,266
      - :doc:`grade_1600`
+   * - releases 1.0, 1.1 and 1.2
+     - c202959, clean checkout
+     - make signoff, SIGNOFF PASS on all three levels
+     - +23.3 (sign-off, 1.2)
+     - 0
+     - +11.8 (sign-off, 1.2)
+     - 0
+     - 0
+     - 7,266
+     - :doc:`grade_1600`

@@ -155,6 +155,23 @@ the plan's estimate of at most about 10%.
      - 45,875
      - 46,080
 
+Clean run
+---------
+
+A clean checkout of commit c202959, with its build folder empty, ran ``make signoff`` in
+4,735 s (exit 0). It rebuilt release 1.0 to its released final DEF (sha256 45ce791b...),
+release 1.1 to its own (15330374...) and the grade to the layout of attempt 2
+(84479c97...), with the same sign-off figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpd_1600: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and ``own_checks: all passed``, ``check_floorplan: all passed`` and ``check_views: all
+passed`` after each. The grade's record, compared this time, was within its bounds.
+
 Not run: a bench run with the loop delay near the end of ``cap_offset``'s range (review
 row G2) and one with hclk near 533 MHz (row G5), since the grade keeps the released
 bench; a mapping of the 1.1 patch onto the spare cells (row G3).
