@@ -172,6 +172,10 @@ release 1.1 to its own (15330374...) and the grade to the layout of attempt 2
 and ``own_checks: all passed``, ``check_floorplan: all passed`` and ``check_views: all
 passed`` after each. The grade's record, compared this time, was within its bounds.
 
+A clean checkout of 6a39f7f ran ``.ci/run`` with HOME unset: ``ci: 18 passed, 0 failed`` in
+1,282 s, the ECO's and the grade's steps side by side after release 1.0's (grade bench
+125 s, routing 181 s, early sign-off 88 s, equivalence 103 s).
+
 Not run: a bench run with the loop delay near the end of ``cap_offset``'s range (review
 row G2) and one with hclk near 533 MHz (row G5), since the grade keeps the released
 bench; a mapping of the 1.1 patch onto the spare cells (row G3).
