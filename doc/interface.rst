@@ -181,7 +181,8 @@ Register map
      - ``EVENTS``
      - RW1C
      - 0 ``CAP_REALIGNED`` (0), 1 ``DRST_SEEN`` (1), 2 ``BLOCK_DONE`` (0),
-       3 ``CODE_CLIPPED`` (0)
+       3 ``CODE_CLIPPED`` (0), 4 ``CLIP_HIGH`` (0), 5 ``CLIP_LOW`` (0); bits 4 and 5 exist
+       in release 1.3 only and read as zero in the others
    * - 0x020
      - ``BLOCKS``
      - RO
@@ -228,6 +229,11 @@ Status bits
      - a block was applied
    * - ``CODE_CLIPPED``
      - a lane clipped a corrected code to 0 or 16383 (see Clipped codes)
+   * - ``CLIP_HIGH``
+     - a lane clipped a corrected code to 16383, because its sum was above 16383 (see Clip
+       direction)
+   * - ``CLIP_LOW``
+     - a lane clipped a corrected code to 0, because its sum was below 0 (see Clip direction)
 
 Each status level passes its own two-flop synchronizer, so a read can see a bit up to
 three hclk cycles late. The bits are independent, so a read during a change of state
@@ -255,6 +261,31 @@ for any hclk from 190 MHz to 493 MHz at 1.48 GHz dclk.
 - An hclk reset clears the bit. A clip whose event reaches hclk during the reset is lost.
 - A write of 1 to bit 3 clears it, unless a clip event arrives in the same hclk cycle, in
   which case the bit stays set. A write of 0 leaves it.
+
+Clip direction
+~~~~~~~~~~~~~~
+
+In release 1.3, ``CLIP_HIGH`` and ``CLIP_LOW`` tell you in which direction the lanes
+clipped. A clip at full scale calls for less gain, and a clip at zero for more offset.
+``CLIP_HIGH`` is set by a clip to 16383 (the interpolated sum was above 16383) and
+``CLIP_LOW`` by a clip to 0 (the sum was below 0). Each bit follows every rule of
+``CODE_CLIPPED`` above, for the clips of its own direction:
+
+- the same qualification of a clip (valid, ``wave_hold`` low, correction enabled, and an
+  exact 0 or 16383 never sets it);
+- the same bound of 10 hclk cycles, counted from the dclk edge at which the first code
+  clipped in that direction appears on ``dac_data``, over the same range of hclk;
+- a dclk reset keeps the bit, an hclk reset clears it, a write of 1 clears it unless an
+  event of that bit arrives in the same hclk cycle, and a write of 0 leaves it.
+
+A high and a low clip in one word, in one cycle or in a run of cycles set both bits.
+``CODE_CLIPPED`` keeps its meaning, so software written for release 1.1 runs unchanged.
+
+The three bits pass to hclk on separate synchronizers whose toggles change in the same
+dclk cycle. A read can therefore show ``CODE_CLIPPED`` set and the direction bit of the
+same clip still clear, or the reverse, when its address phase is sampled within one hclk
+cycle of the first of them being set. A read one hclk cycle later shows both. Which of
+them is set first is free.
 
 Commit
 ~~~~~~
@@ -466,3 +497,8 @@ Release 1.2 has the same ports, pins, registers, reset rules and latency as rele
      - 40 ns
 
 The interface delays at the ports keep their picosecond values.
+
+Release 1.3 is release 1.2 with ``CLIP_HIGH`` and ``CLIP_LOW`` added to ``EVENTS`` (see
+Clip direction). Its clock rates, hclk range and reset lengths are those of the 1.6 GHz
+grade in the table above. The 1.48 GHz part has no spare cells and does not get the two
+bits, so they read as zero in releases 1.0 and 1.1.

@@ -304,6 +304,13 @@ toggle that flips at most once in 16 dclk cycles, so that hclk sees every change
 however often the lanes clip. The plan and review of this change are in "ECO 1:
 clipped-code event".
 
+From release 1.3 two more sticky events, ``CLIP_HIGH`` and ``CLIP_LOW``, tell software in
+which direction the lanes clipped. A clipped code leaves the lane as 16383 or 0, so each
+lane's flag is split by the top bit of its corrected code. Each direction has its own
+pending flag and toggle, which flip only when the clipped-code toggle does, and its own
+synchronizer into hclk. The change is made in metal from the spare cells of release 1.2,
+and its plan and review are in "ECO 2: direction of clipped codes".
+
 Resets
 ------
 
@@ -511,7 +518,8 @@ are the block's own, so the delay outside the block must fit in about 14.3 ns at
 
 Clipped-code pacing. The toggle's hold-off of 16 dclk cycles lasts 10.0 ns, so hclk must
 run at 205 MHz or more for the synchronizer to see every change, and at 533 MHz or less
-for the bound of 10 hclk cycles.
+for the bound of 10 hclk cycles. The direction toggles of release 1.3 share the hold-off
+and the same range.
 
 Solve. A solve takes at most 23,556 fclk cycles, 29.4 us at 800 MHz.
 
