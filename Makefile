@@ -8,7 +8,8 @@ include tools/tools.mk
 
 # Level
 # LEVEL=eco1 builds the ECO of release 1.1 on the routed database of release 1.0, from a patched copy of
-# the sources, in a build folder of its own.
+# the sources, in a build folder of its own. LEVEL=grade1600 builds the 1.6 GHz grade (release 1.2), and
+# LEVEL=eco2 its metal-only ECO (release 1.3) on the grade's routed database.
 LEVEL ?= base
 ifeq ($(LEVEL),eco1)
 FLOW_DIR := build/eco1
@@ -32,8 +33,20 @@ CHECKS_DIR := $(FLOW_DIR)/checks
 EQ_DIR := $(FLOW_DIR)/eq
 export DESIGN_JSON := grade1600/design.json
 XCHECK_BENCH := $(FLOW_DIR)/src/tb/dpd_xcheck_tb.sv
+else ifeq ($(LEVEL),eco2)
+FLOW_DIR := build/eco2
+RTL_FILES := $(patsubst %,$(FLOW_DIR)/src/%,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/func_1600.sdc
+LEVEL_SETTINGS := grade1600/settings.tcl
+SIGNOFF_CONFIG := signoff/dpd_1600_eco2.toml
+SIGNOFF_DIR := build/signoff/eco2
+LAYOUT_PICTURE := doc/layout_eco2.png
+CHECKS_DIR := $(FLOW_DIR)/checks
+EQ_DIR := $(FLOW_DIR)/eq
+export DESIGN_JSON := eco2/design.json
+XCHECK_BENCH := $(FLOW_DIR)/src/tb/dpd_xcheck_tb.sv
 else ifneq ($(LEVEL),base)
-$(error LEVEL is base, eco1 or grade1600)
+$(error LEVEL is base, eco1, grade1600 or eco2)
 endif
 
 # Physical flow
@@ -63,6 +76,8 @@ $(FLOW_DIR)/synth.v: $(RTL_FILES) $(FUNC_SDC) $(FLOW_SETTINGS) tools/synth.tcl
 
 ifeq ($(LEVEL),eco1)
 include eco/eco1.mk
+else ifeq ($(LEVEL),eco2)
+include eco2/eco2.mk
 else
 ifeq ($(LEVEL),grade1600)
 include grade1600/grade.mk
@@ -203,22 +218,37 @@ grade1600_early: floorplan
 grade1600_equivalence: grade1600_route
 	$(GRADE_MAKE) final equivalence
 
+# Release 1.3: the clip-direction ECO in metal on the routed database of release 1.2
+ECO2_MAKE := $(MAKE) --no-print-directory LEVEL=eco2
+.PHONY: eco2_bench eco2_route eco2_equivalence
+
+eco2_bench:
+	$(ECO2_MAKE) bench
+
+eco2_route:
+	$(GRADE_MAKE) final
+	$(ECO2_MAKE) route check_route
+
+eco2_equivalence: eco2_route
+	$(ECO2_MAKE) equivalence EQ_NETLIST=$(abspath build/eco2/route.v)
+
 ci: bench mutants coverage place early check_floorplan check_floorplan_fault final check_route check_route_fault \
   equivalence eco1_bench eco1_route eco1_equivalence grade1600_bench grade1600_route grade1600_early \
-  grade1600_equivalence
+  grade1600_equivalence eco2_bench eco2_route eco2_equivalence
 
 # Whole sign-off of one level: the layout to GDS and views, the sign-off command, then the own checks, the
 # floorplan check and the views check
 .PHONY: signoff signoff_level
 signoff_level: gds final views picture
 	status=0 ; signoff run $(SIGNOFF_CONFIG) || status=1 ; \
-	for check in own_checks check_floorplan check_views ; do $(MAKE) $$check || status=1 ; done ; \
+	for check in own_checks check_floorplan check_views $(LEVEL_EXTRA) ; do $(MAKE) $$check || status=1 ; done ; \
 	exit $$status
 
-# Every level: release 1.0, then its ECO (release 1.1), then the 1.6 GHz grade (release 1.2)
+# Every level: release 1.0, then its ECO (release 1.1), then the 1.6 GHz grade (release 1.2) and its ECO
+# (release 1.3)
 signoff:
 	status=0 ; $(MAKE) signoff_level || status=1 ; $(ECO_MAKE) signoff_level || status=1 ; \
-	$(GRADE_MAKE) signoff_level || status=1 ; exit $$status
+	$(GRADE_MAKE) signoff_level || status=1 ; $(ECO2_MAKE) signoff_level || status=1 ; exit $$status
 
 include scripts/checks.mk
 include tools/equiv.mk
