@@ -27,3 +27,6 @@ $(FLOW_DIR)/spare_cells.txt: $(FLOW_DIR)/final.def scripts/def_cells.py
 
 PICTURE_INPUTS := $(FLOW_DIR)/spare_cells.txt
 PICTURE_OPTIONS := -rd def=$(FLOW_DIR)/final.def -rd highlight=$(FLOW_DIR)/spare_cells.txt
+
+# The scan shift check is also shown to fail on a used spare flop left off the chains.
+SPARE_CELLS := yes

@@ -206,8 +206,16 @@ scan_shift_fault: $(KIT_CELLS)
 	python3 scripts/make_bad_inputs.py netlist_cut $(FINAL_NETLIST) $(SCAN_DIR)_fault/final.v scan_input \
 	  "$$(awk '$$1 == 0 && $$2 == 9 { print $$6 }' $(SCAN_CHAINS))"
 	$(call expect_failure,scan_shift,chain/0,$(CHECK_MAKE) scan_fault_run)
+	$(if $(SPARE_CELLS),$(CHECK_MAKE) scan_spare_fault)
 
-.PHONY: scan_fault_run
+# Clock an unused spare flop from a functional clock net, which leaves a clocked flop off the chains.
+scan_spare_fault:
+	@rm -rf $(SCAN_DIR)_spare && mkdir -p $(SCAN_DIR)_spare
+	python3 scripts/scan_chains.py spare_fault $(FINAL_NETLIST) > $(SCAN_DIR)_spare/spare.txt
+	python3 scripts/make_bad_inputs.py netlist_clock $(FINAL_NETLIST) $(SCAN_DIR)_spare/final.v $$(cat $(SCAN_DIR)_spare/spare.txt)
+	$(call expect_failure,scan_shift,coverage,python3 scripts/scan_chains.py prepare $(SCAN_CHAINS) $(SCAN_DIR)_spare/final.v $(SCAN_DIR)_spare/scan_chains_pkg.sv)
+
+.PHONY: scan_fault_run scan_spare_fault
 scan_fault_run:
 	$(call scan_run,$(SCAN_DIR)_fault/final.v,$(SCAN_DIR)_fault)
 

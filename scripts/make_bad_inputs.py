@@ -95,12 +95,23 @@ def netlist_cut(source, target, kind, name):
     print(f"make_bad_inputs: {kind} {name} cut in {target}")
 
 
+def netlist_clock(source, target, name, clock):
+    """Connect the clock pin of one flop to another net."""
+    text = Path(source).read_text()
+    pattern = re.compile(r"(\\?" + re.escape(name) + r"\s*\((?:(?!\);).)*?\.CLK\()([^()]*)(\))", re.S)
+    text, count = pattern.subn(lambda match: match.group(1) + clock + match.group(3), text, count=1)
+    if count == 0:
+        fail(f"no flop {name} in {source}")
+    Path(target).write_text(text)
+    print(f"make_bad_inputs: clock of {name} on {clock} in {target}")
+
+
 def main():
     commands = {"spef_scale": (spef_scale, 4), "def_components": (def_components, 4), "def_no_die": (def_no_die, 2),
-                "netlist_cut": (netlist_cut, 4)}
+                "netlist_cut": (netlist_cut, 4), "netlist_clock": (netlist_clock, 4)}
     if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) - 2 != commands[sys.argv[1]][1]:
         print("usage: make_bad_inputs.py spef_scale IN OUT PATTERN FACTOR | def_components IN OUT hold|slvt COUNT"
-              " | def_no_die IN OUT | netlist_cut IN OUT scan_input|output NAME", file=sys.stderr)
+              " | def_no_die IN OUT | netlist_cut IN OUT scan_input|output NAME | netlist_clock IN OUT FLOP NET", file=sys.stderr)
         return 2
     function, _ = commands[sys.argv[1]]
     function(*sys.argv[2:])

@@ -12,6 +12,10 @@ HEADER = re.compile(r"^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] flops (\d+
 ENTRY = re.compile(r"^(\d+) (\d+) (flop|latch) (\S+) ([01]) (\S+)$")
 CELL = re.compile(r"^\s*((SDF[HL]|DLL)\w*_ASAP7_75t_\w+)\s+\\?(\S+)\s*\(")
 SCAN_IN = re.compile(r"^\s*input\s*\[(\d+):0\]\s*scan_in\s*;")
+TIE_CELL = re.compile(r"^\s*TIE(?:LO|HI)\w*\s+\\?(\S+)\s*\((.*?)\);", re.M | re.S)
+TIE_OUTPUT = re.compile(r"\.[HL]\(([^()]*)\)")
+FLOP_CELL = re.compile(r"^\s*SDF[HL]\w*_ASAP7_75t_\w+\s+\\?(\S+)\s*\((.*?)\);", re.M | re.S)
+CLOCK_PIN = re.compile(r"\.CLK\(([^()]*)\)")
 
 
 def read_chains(report, path):
@@ -54,6 +58,20 @@ def read_netlist(path):
     return scan_flops, latches, width
 
 
+def read_tied_clocks(path):
+    """Scan flops whose clock pin is a constant or the output of a tie cell."""
+    text = Path(path).read_text()
+    tie_nets = {"1'b0", "1'b1"}
+    for match in TIE_CELL.finditer(text):
+        tie_nets.update(net.strip().lstrip("\\").strip() for net in TIE_OUTPUT.findall(match.group(2)))
+    tied = set()
+    for match in FLOP_CELL.finditer(text):
+        clock = CLOCK_PIN.search(match.group(2))
+        if clock and clock.group(1).strip().lstrip("\\").strip() in tie_nets:
+            tied.add(match.group(1))
+    return tied
+
+
 def prepare(chain_file, netlist, package):
     report = Report("scan_shift")
     report.require("chain_list", chain_file)
@@ -94,11 +112,16 @@ def prepare(chain_file, netlist, package):
                  f"{len(chains)} chains for {width} scan_in ports")
     twice = [name for name, where in listed.items() if len(where) > 1]
 
-    # Leave out the spare flops
-    # A spare flop has its clock and every input tied low, and joins a chain only when a change uses it.
-    spares = sorted(name for name in scan_flops - set(listed) if name.startswith("spare_"))
+    # Leave out the unused spare flops
+    # An unused spare flop has its clock tied low and joins a chain only when a change clocks it, so a spare
+    # whose clock pin is not tied must be on a chain like any other flop.
+    tied = read_tied_clocks(netlist)
+    spares = sorted(name for name in scan_flops - set(listed) if name.startswith("spare_") and name in tied)
+    used_spares = sorted(name for name in scan_flops & set(listed) if name.startswith("spare_"))
     if spares:
-        report.say(f"{len(spares)} spare flops are on no chain, since their clock and inputs are tied low")
+        report.say(f"{len(spares)} spare flops are on no chain, since their clocks are tied")
+    if used_spares:
+        report.say(f"{len(used_spares)} spare flops are clocked and on chains")
     missing = sorted(scan_flops - set(listed) - set(spares))
     report.judge("coverage", not twice and not missing,
                  f"{len(listed)} of {len(scan_flops) - len(spares)} scan flops on a chain, {len(missing)} on none"
@@ -146,12 +169,32 @@ def judge(log, chain_file):
     report.finish()
 
 
+def spare_fault(netlist):
+    """Print an unused spare flop and the clock net of a flop on a chain, for the spare fault test."""
+    text = Path(netlist).read_text()
+    tied = sorted(name for name in read_tied_clocks(netlist) if name.startswith("spare_"))
+    if not tied:
+        print(f"scan_shift: FAIL  spare_fault no unused spare flop in {netlist}", file=sys.stderr)
+        return 1
+    clocks = [CLOCK_PIN.search(match.group(2)) for match in FLOP_CELL.finditer(text)
+              if not match.group(1).startswith("spare_")]
+    clocks = [clock.group(1).strip() for clock in clocks if clock and "clk" in clock.group(1)]
+    if not clocks:
+        print(f"scan_shift: FAIL  spare_fault no clock net in {netlist}", file=sys.stderr)
+        return 1
+    print(tied[0], clocks[0])
+    return 0
+
+
 def main():
     if len(sys.argv) == 5 and sys.argv[1] == "prepare":
         prepare(*sys.argv[2:])
     elif len(sys.argv) == 4 and sys.argv[1] == "judge":
         judge(*sys.argv[2:])
-    print("usage: scan_chains.py prepare CHAINS NETLIST PACKAGE | judge LOG CHAINS", file=sys.stderr)
+    elif len(sys.argv) == 3 and sys.argv[1] == "spare_fault":
+        return spare_fault(sys.argv[2])
+    print("usage: scan_chains.py prepare CHAINS NETLIST PACKAGE | judge LOG CHAINS | spare_fault NETLIST",
+          file=sys.stderr)
     return 2
 
 
