@@ -73,6 +73,48 @@ tie cell, so that a later functional change can be made in metal alone. They are
 
 ``make LEVEL=grade1600 views`` writes the grade's views under ``build/grade1600/views/``.
 
+Clip direction (release 1.3)
+----------------------------
+
+Release 1.3 is release 1.2 with ``EVENTS`` bit 4, ``CLIP_HIGH`` (a lane clipped a
+corrected code to 16383), and bit 5, ``CLIP_LOW`` (a lane clipped one to 0). Each follows
+the rules of bit 3 for the clips of its own direction, and bit 3 keeps its meaning, so
+software written for release 1.1 runs unchanged (interface specification, "Clip
+direction"). The 1.48 GHz part, releases 1.0 and 1.1, has no spare cells and does not
+get the bits; they read as zero there.
+
+The change is made in metal alone, from 74 of the grade's spare cells. Every cell, fill
+included, keeps its master, place and orientation, and only wiring changes. For a die
+that has taken release 1.2, the change needs new masks for these layers, from a
+per-layer comparison of the two GDS files (``make LEVEL=eco2 compare_release``):
+
+.. list-table:: GDS layers of release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Layers
+     - Result
+   * - M1 (19/0)
+     - differs: the landing pads of new V1 vias
+   * - V1 (21/0), M2 (20/0), V2 (25/0), M3 (30/0), V3 (35/0), M4 (40/0), V4 (45/0),
+       M5 (50/0), V5 (55/0), M6 (60/0), V6 (65/0), M7 (70/0)
+     - differ
+   * - V7 (75/0), M8 (80/0), V8 (85/0), M9 (90/0), their pin and label layers, and every
+       layer below M1
+     - equal
+
+The base layers are equal, since every placed cell is (the comparison checks the cell
+instances as a whole). Release 1.3's ``dpd.lef`` is the same file as release 1.2's (an
+empty ``diff``), so the chip floorplan stays valid.
+
+What you change for release 1.3: the timing views, the netlist, the SPEF and the scan
+chain list, used together, and the register description of ``EVENTS``. The clock tree
+gained 14 sinks on existing leaves (four on dclk's free branch, ten on hclk's free
+branch), so the insertion delays of the grade stand (see the record for the figures).
+Chain 12 grew from 580 to 584 cells and chain 15 from 237 to 247, with their output
+inversions unchanged; take their order from release 1.3's ``dpd_scan_chains.txt``.
+
+``make LEVEL=eco2 views`` writes release 1.3's views under ``build/eco2/views/``.
+
 Views
 -----
 

@@ -85,9 +85,10 @@ out_file = globals()["out"]
 width = int(globals().get("width", "800"))
 def_file = globals().get("def")
 highlight_file = globals().get("highlight")
-if highlight_file and not def_file:
+other_file = globals().get("highlight_other")
+if (highlight_file or other_file) and not def_file:
     fail("a highlight list needs the DEF as well (-rd def=FILE)")
-for path in (def_file, highlight_file):
+for path in (def_file, highlight_file, other_file):
     if path and not os.path.isfile(path):
         fail(f"{path} does not exist")
 
@@ -142,8 +143,9 @@ else:
 print(f"layout_picture: shading {macros.count()} macros")
 
 # Look up the cells to highlight
-highlight = pya.Region()
-if highlight_file:
+# A second list, if given, is drawn in a colour of its own (for example the spare cells that a change left).
+def read_highlight(highlight_file):
+    highlight = pya.Region()
     with open(highlight_file) as lines:
         names = [line.strip() for line in lines if line.strip()]
     if not names:
@@ -169,6 +171,11 @@ if highlight_file:
         highlight.insert(cell_box.enlarged(grow_x, grow_y).to_itype(layout.dbu))
     highlight.merge()
     print(f"layout_picture: highlighting {len(names)} cells from {highlight_file}")
+    return highlight
+
+
+highlight = read_highlight(highlight_file) if highlight_file else None
+other = read_highlight(other_file) if other_file else None
 
 
 # Draw an overlay on a layer of its own
@@ -187,7 +194,9 @@ def overlay(number, name, region, fill, frame, pattern, frame_width):
 # Put the macros under the routing and the highlight over it
 # KLayout paints the layer list from the top down, so the last entry ends up in front.
 view.insert_layer(view.begin_layers(), overlay(1000, "macros", macros, 0xe8b64c, 0xa87408, 4, 2))
-if highlight_file:
+if other:
+    view.insert_layer(view.end_layers(), overlay(1002, "other", other, 0x00c8c8, 0x000000, 0, 1))
+if highlight:
     view.insert_layer(view.end_layers(), overlay(1001, "highlight", highlight, 0xff00ff, 0x000000, 0, 1))
 
 # Draw the die at its own aspect
