@@ -28,10 +28,13 @@ $(EQ_REFERENCE): $(RTL_FILES) $(FLOW_SETTINGS) tools/tools.mk
 
 # Prove the routed netlist against the reference
 # The checker also refuses inputs in its working folder, so they are copied one folder below it.
-equivalence: $(EQ_REFERENCE) $(EQ_STAGES)/ladder.txt $(EQ_NETLIST) tools/equiv_job.tcl design.json
+# A level whose layout gives some registers other names lists them in EQ_REGISTER_NAMES (synthesized name,
+# then layout name, a line each), and the copy of the stage ladder takes those names to guide the search.
+equivalence: $(EQ_REFERENCE) $(EQ_STAGES)/ladder.txt $(EQ_NETLIST) tools/equiv_job.tcl design.json $(EQ_REGISTER_NAMES)
 	@echo "eqcheck: proving $(EQ_NETLIST) in $(EQ_RUN_DIR)"
 	rm -rf $(EQ_RUN_DIR) && mkdir -p $(EQ_RUN_DIR)/in
 	cp $(EQ_REFERENCE) $(EQ_REFERENCE).boxes $(EQ_NETLIST) $(EQ_RUN_DIR)/in/
 	cp -r $(EQ_STAGES) $(EQ_RUN_DIR)/in/stages
+	$(if $(EQ_REGISTER_NAMES),python3 tools/ladder_names.py $(EQ_RUN_DIR)/in/stages/ladder.txt $(EQ_REGISTER_NAMES))
 	$(call equiv_job,$(EQ_RUN_DIR)/job.yaml,in/ref.v,in/$(notdir $(EQ_NETLIST)),in/stages)
 	$(call prove_equal,$(EQ_RUN_DIR)/job.yaml) 2>&1 | tee $(EQ_RUN_DIR)/eqcheck.out | grep --line-buffered -E 'Verdict|diagnosis|at work'
