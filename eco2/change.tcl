@@ -450,6 +450,21 @@ set list_file [open $build_dir/spare_cells_left.txt w]
 puts $list_file [join [lsort $spare_left] \n]
 close $list_file
 puts "eco2_change: [llength $spare_used] spare cells used, [llength $spare_left] left, ties included"
+
+# List the register that each used spare flop holds
+set flops_used {}
+foreach {branch members} $spare_flop_groups {
+  lappend flops_used {*}$members
+}
+set flops_used [lsort $flops_used]
+if {$flops_used ne [lsort [dict keys $spare_registers]]} {
+  error "eco2_change: the register list does not name exactly the spare flops that the change clocks"
+}
+set list_file [open $build_dir/spare_registers.txt w]
+dict for {spare register} $spare_registers {
+  puts $list_file "$register $spare"
+}
+close $list_file
 write_db $build_dir/place.odb
 
 # Destroy the wires of changed nets

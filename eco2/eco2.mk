@@ -20,7 +20,7 @@ BENCH_INPUTS := $(ECO2_APPLIED)
 
 # Connect the spare cells and route the change
 $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def $(FLOW_DIR)/route.v $(FLOW_DIR)/scan_chains.txt \
-    $(FLOW_DIR)/spare_cells_used.txt $(FLOW_DIR)/spare_cells_left.txt &: $(ECO2_BASE_DIR)/final.odb \
+    $(FLOW_DIR)/spare_cells_used.txt $(FLOW_DIR)/spare_cells_left.txt $(FLOW_DIR)/spare_registers.txt &: $(ECO2_BASE_DIR)/final.odb \
     eco2/change.tcl eco2/spare_map.tcl $(FLOW_SETTINGS) flow/util.tcl
 	ECO_START=$(abspath $(ECO2_BASE_DIR)) $(call run_layout,eco2/change.tcl) 2>&1 | tee $(FLOW_DIR)/route.log
 
@@ -34,8 +34,7 @@ ROUTE_RESULT := $(ROUTE_LOG)
 # Keep the routed change as the ECO stage
 # Timing repair would add or resize cells, which a metal-only change must not, so the stage only times the
 # change and passes it on.
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route_timing.log
-	cp $(FLOW_DIR)/route.odb $@
+ECO_SCRIPT := eco2/eco.tcl
 
 # The floorplan check reads the change against the floorplan of release 1.2.
 PLACED_DEF := $(FLOW_DIR)/route.def
@@ -53,10 +52,16 @@ PICTURE_OPTIONS := -rd def=$(FLOW_DIR)/final.def -rd highlight=$(FLOW_DIR)/spare
 # The LEF must equal the grade's, and the per-layer comparison of the two GDS files gives the masks that the
 # change needs. A placed cell that differs fails the comparison, since the change is made in metal alone.
 .PHONY: compare_release
-compare_release: $(FLOW_DIR)/final.gds $(VIEWS_DIR)/dpd.lef
-	diff -q $(ECO2_BASE_DIR)/views/dpd.lef $(VIEWS_DIR)/dpd.lef && echo "compare_release: LEF equal to release 1.2's"
+compare_release: $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/dpd.lef
+	diff -q $(ECO2_BASE_DIR)/views/dpd.lef $(FLOW_DIR)/views/dpd.lef && echo "compare_release: LEF equal to release 1.2's"
 	klayout -zz -r scripts/gds_layers.py -rd before=$(ECO2_BASE_DIR)/final.gds -rd after=$(FLOW_DIR)/final.gds \
 	  | tee $(FLOW_DIR)/gds_layers.txt
 	grep -q '^gds_layers: placed cells equal' $(FLOW_DIR)/gds_layers.txt
 
 LEVEL_EXTRA := compare_release
+
+# Name the spare flops for the equivalence search
+# The checker pairs registers by the names that synthesis gave them, and the spare flops keep their own, so
+# the change stage lists which register each spare flop holds and the search is told so. Nothing in the list
+# is believed: the proof is the same.
+EQ_REGISTER_NAMES := $(abspath $(FLOW_DIR)/spare_registers.txt)

@@ -117,12 +117,10 @@ foreach {direction group first} {high centre_east 3 low centre_west 2} {
     spare_${group}_INVx1_[expr {$first + 2}] [list A new:eco2_${direction}_seen_n Y new:eco2_${direction}_trail0_d]
 }
 
-# Trail, event bit and read data of each direction
+# Trail and event bit of each direction
 # EVENTS bit 4 uses the east AHB group and bit 5 the west one. The event bit's next value is
-# (trail0 & ~trail1 & ~drst_seen) | (~trail0 & trail1 & ~drst_seen) | (bit & ~(write & wdata)), and a read of
-# EVENTS ORs it into the read data that release 1.2 forms for the bit.
-foreach {direction group write_data read_data bit} [list high ahb_east $write_data_high $read_data_high 4 \
-    low ahb_west $write_data_low $read_data_low 5] {
+# (trail0 & ~trail1 & ~drst_seen) | (~trail0 & trail1 & ~drst_seen) | (bit & ~(write & wdata)).
+foreach {direction group write_data} [list high ahb_east $write_data_high low ahb_west $write_data_low] {
   lappend spare_map \
     spare_${group}_SDFHx1_1 [list D new:eco2_${direction}_trail0_d QN new:eco2_${direction}_trail0_n] \
     spare_${group}_INVx1_1 [list A new:eco2_${direction}_trail0_n Y new:eco2_${direction}_trail0] \
@@ -134,10 +132,18 @@ foreach {direction group write_data read_data bit} [list high ahb_east $write_da
     spare_${group}_AO332x1_1 [list A1 new:eco2_${direction}_trail0 A2 new:eco2_${direction}_trail1_n \
       A3 old:$drst_seen_n B1 new:eco2_${direction}_trail0_n B2 new:eco2_${direction}_trail1 B3 old:$drst_seen_n \
       C1 new:eco2_${direction}_event C2 new:eco2_${direction}_kept Y new:eco2_${direction}_event_next] \
-    spare_${group}_AND2x2_1 [list A old:$reset_hclk_n B new:eco2_${direction}_event_next Y new:eco2_${direction}_event_d] \
-    spare_${group}_AO21x1_1 [list A1 new:eco2_${direction}_event_next A2 new:eco2_events_read B old:$read_data \
-      Y new:eco2_rdata${bit}_d]
+    spare_${group}_AND2x2_1 [list A old:$reset_hclk_n B new:eco2_${direction}_event_next Y new:eco2_${direction}_event_d]
 }
+
+# Read data of each event bit
+# A read of EVENTS ORs the bit's next value into the read data that release 1.2 forms for the bit. The read
+# data flops lie between the centre and the AHB pins, so bit 4's gate is taken from the west centre group,
+# about 25 um away, rather than the east AHB group, about 60 um away.
+lappend spare_map \
+  spare_centre_west_AO21x1_2 [list A1 new:eco2_high_event_next A2 new:eco2_events_read B old:$read_data_high \
+    Y new:eco2_rdata4_d] \
+  spare_ahb_west_AO21x1_1 [list A1 new:eco2_low_event_next A2 new:eco2_events_read B old:$read_data_low \
+    Y new:eco2_rdata5_d]
 lappend spare_map spare_ahb_west_INVx1_4 [list A old:$events_read_n Y new:eco2_events_read]
 
 # Read data flops that now take the new bits
@@ -156,4 +162,22 @@ set spare_flop_groups {
   hclk_free {spare_centre_west_SDFHx1_3 spare_centre_west_SDFHx1_4}
   hclk_free {spare_ahb_east_SDFHx1_1 spare_ahb_east_SDFHx1_2 spare_ahb_east_SDFHx1_3}
   hclk_free {spare_ahb_west_SDFHx1_1 spare_ahb_west_SDFHx1_2 spare_ahb_west_SDFHx1_3}
+}
+
+# Register of the patched RTL that each spare flop holds, by the name that synthesis gives it
+set spare_registers {
+  spare_centre_east_SDFHx1_1 clip_high_pending$_DFF_P_
+  spare_centre_east_SDFHx1_2 clip_high_toggle$_DFF_P_
+  spare_centre_east_SDFHx1_3 u_ahb/u_clip_high_sync/meta$_DFF_P_
+  spare_centre_east_SDFHx1_4 u_ahb/u_clip_high_sync/q$_DFF_P_
+  spare_centre_west_SDFHx1_1 clip_low_pending$_DFF_P_
+  spare_centre_west_SDFHx1_2 clip_low_toggle$_DFF_P_
+  spare_centre_west_SDFHx1_3 u_ahb/u_clip_low_sync/meta$_DFF_P_
+  spare_centre_west_SDFHx1_4 u_ahb/u_clip_low_sync/q$_DFF_P_
+  spare_ahb_east_SDFHx1_1 u_ahb/clip_high_trail[0]$_DFF_P_
+  spare_ahb_east_SDFHx1_2 u_ahb/clip_high_trail[1]$_DFF_P_
+  spare_ahb_east_SDFHx1_3 u_ahb/events[4]$_DFF_P_
+  spare_ahb_west_SDFHx1_1 u_ahb/clip_low_trail[0]$_DFF_P_
+  spare_ahb_west_SDFHx1_2 u_ahb/clip_low_trail[1]$_DFF_P_
+  spare_ahb_west_SDFHx1_3 u_ahb/events[5]$_DFF_P_
 }

@@ -30,8 +30,10 @@ $(ROUTE_PARASITICS) &: $(FLOW_DIR)/route.def $(FLOW_SETTINGS) flow/extract.tcl
 	@mkdir -p $(FLOW_DIR)/route_parasitics
 	$(call extract_layout,route) 2>&1 | tee $(FLOW_DIR)/route_parasitics/extract.log
 
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(ROUTE_PARASITICS) $(LAYOUT_INPUTS) flow/eco.tcl
-	$(call run_layout,flow/eco.tcl) 2>&1 | tee $(FLOW_DIR)/eco.log
+# A level may give its own ECO stage.
+ECO_SCRIPT ?= flow/eco.tcl
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(ROUTE_PARASITICS) $(LAYOUT_INPUTS) $(ECO_SCRIPT)
+	$(call run_layout,$(ECO_SCRIPT)) 2>&1 | tee $(FLOW_DIR)/eco.log
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/eco.odb $(LAYOUT_INPUTS) flow/final.tcl
 	$(call run_layout,flow/final.tcl) 2>&1 | tee $(FLOW_DIR)/final.log

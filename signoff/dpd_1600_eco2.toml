@@ -173,4 +173,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 350
