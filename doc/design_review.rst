@@ -372,3 +372,77 @@ integration notes, or in the grade's settings and the scan shift check.
      - minor
      - corrected in the plan and the specification
      - the path reading of 1.1 at 625 ps
+
+Review of ECO 2
+---------------
+
+The plan of release 1.3 (ECO 2, the direction of clipped codes in metal from the grade's
+spare cells) was reviewed by one reviewer who had no part in it, with the requirements,
+the specification and the plan. The reviewer worked a high and a low clip in one word, in
+lanes 0 and 7, and in consecutive cycles with the pacing wait running; a clip event in
+the cycle of a write of 1; a dclk and an hclk reset with an event in each stage of its
+passage; hclk at 205 and 533 MHz; the longest new wire at SS; the spare flops in shift
+and capture; and which spare kinds run out. The reviewer also evaluated the netlist logic
+of the six event and toggle flops against the RTL on 20,000 random states each, with no
+mismatch, and found every net of release 1.2 that the map names to be what the map says.
+The bound holds at both ends of the hclk range, and no reset sets a bit spuriously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The 14 spare flops keep their spare names, and nothing pairs them with the RTL's
+       registers: the equivalence proof ended without an answer twice (exit 2, after about
+       9 and 13 minutes), so CI's equivalence step and the release cannot pass.
+     - serious
+     - the change stage lists the register that each spare flop holds, and the equivalence
+       target gives those registers their layout names in its copy of the synthesis stage
+       list, which only guides the search
+     - ``make LEVEL=eco2 equivalence`` (EQUIVALENT) in CI; sign-off ``equiv`` and ``rtl``
+   * - S2
+     - The interface said that a read one hclk cycle later shows both bits. A write of 1
+       to bit 3 (or an hclk reset) in the cycle between bit 3's event and bit 4's clears
+       bit 3 and leaves bit 4, so ``EVENTS`` reads 0x10 until the next clip; the reverse
+       leaves a clip with no direction.
+     - moderate
+     - the interface specification states that the bits stay independent sticky bits,
+       which such a write or reset can leave disagreeing until the next clip of that
+       direction; no design change, since each bit then follows bit 3's rules exactly
+     - bench ``+test=registers +clip +direction``, writes around a clip's events
+   * - S3
+     - The worst new path (lane 4's top bit into the high toggle) had +8.7 ps on the
+       flow's timing, and no spare buffer is left to mend a miss.
+     - moderate
+     - the plan names the path and the metal-only remedies: lane 4's high term through the
+       free ``spare_ahb_east_AO332x1_2`` from the lane's true flag and top bit, or the
+       term's wires on M5 to M7; sign-off timing decides
+     - sign-off ``slack`` at SS (``runs/eco2.rst``)
+   * - S4
+     - The plan said hold stays where release 1.2 had it and hclk keeps more than 2 ns.
+       The new clock stubs on two hclk leaves took the worst functional hold at FF from
+       12.1 to 10.8 ps (``hresetn`` removal at ``u_hrst_sync``) and shift hold from 13.1 to
+       11.4 ps; bit 4's read gate 60 um from its flop took the worst hclk setup from +370
+       to +252 ps. One chain link runs from leaf 11 to leaf 13.
+     - minor
+     - bit 4's read gate moved to the west centre group, 25 um from its flop; the plan gives
+       the figures
+     - sign-off ``slack`` in both modes (``runs/eco2.rst``)
+   * - S5
+     - The three AHB west flops enter chain 15 at positions 99 to 101, which turns the load
+       polarity of the next 114 flops around until the AHB east group restores it, so
+       release 1.2's scan patterns and chain list do not serve release 1.3.
+     - minor
+     - the plan and the integration notes say so, and release 1.3 hands off its own chain
+       list
+     - own check ``scan_shift`` on release 1.3's chain list
+   * - S6
+     - The plan's goal for nets routed again (350) differed from the configuration's (300).
+     - minor
+     - the configuration takes 350, twice the plan's estimate of 175
+     - sign-off ``goals``

@@ -114,8 +114,8 @@ group to the flop or gate that drives the lane's nets, measured on the routed da
    * - 3 and 0, high
      - 119, 77 and 81, 27
      - ``spare_centre_east_AO332x1_1``, which also takes lane 4's high term
-     - lane 3's inverters 20 to 25 um; lane 0's flag inverter 20 um and the first repeater
-       of its top bit 46 um
+     - lane 3's inverters 20 to 25 um; lane 0's flag inverter 20 um and the first inverter
+       of its top bit 69 um
      - both lanes' nets pass the east centre group
    * - 3 and 0, low
      - as above
@@ -180,8 +180,10 @@ Event bit and read (``spare_ahb_east_*`` for bit 4, ``spare_ahb_west_*`` for bit
    * - event bit's D = ~hrst & next
      - ``AND2x2_1``
    * - ``rdata_q[4]`` or ``[5]``'s D = next & EVENTS read | release 1.2's D
-     - ``AO21x1_1``, with ``spare_ahb_west_INVx1_4`` forming the EVENTS read select from
-       the routed netlist's decode (shared)
+     - ``spare_centre_west_AO21x1_2`` for bit 4 and ``spare_ahb_west_AO21x1_1`` for bit 5,
+       with ``spare_ahb_west_INVx1_4`` forming the EVENTS read select from the routed
+       netlist's decode (shared). The read data flops lie between the centre and the AHB
+       pins, and bit 4's gate in the east AHB group would have been 60 um from its flop.
 
 Timing
 ------
@@ -201,41 +203,50 @@ timing on its extraction of the routed DEF (the record gives the sign-off figure
      - Low slack (ps)
    * - A
      - 2 (high); 2, 0 and the low pending flag (low)
-     - +35.1
-     - +29.8
+     - +30.4
+     - +28.0
    * - B
      - 1, with the high pending flag on the high side
-     - +44.3
-     - +55.0
+     - +37.1
+     - +48.6
    * - C
      - 6
-     - +64.3
-     - +27.4
+     - +62.5
+     - +23.2
    * - D
      - 7 and 5
-     - +30.7
-     - +20.2
+     - +29.2
+     - +11.5
    * - E
      - 3, 4 and 0 (high); 3 and 4 (low)
-     - +9.2
-     - +22.9
+     - +12.4
+     - +25.1
 
-The worst is lane 4's top bit into the high toggle: the flop's inverted output drives the
-east AHB group and the lane's own path east, then a NOR, the AO332, the OR5, the AO21 and
-the XNOR. The pending flops keep +78 ps or more. The lanes' output stage (``out_code`` to
+The two tightest are lane 7's top bit into the low toggle, through two AO21 and 45 um
+to the west centre group, and lane 4's top bit into the high toggle, whose flop's inverted
+output drives both the east AHB group and the lane's own path east before a NOR, the AO332,
+the OR5, the AO21 and the XNOR. The pending flops keep +78 ps or more. No spare buffer is
+left to mend a miss, so the remedies in metal are to form lane 4's high term in the free
+``spare_ahb_east_AO332x1_2`` from the lane's true flag and top bit, which takes the NOR's
+load off the flop, or to route the slow terms on M5 to M7. Sign-off timing decides
+(``runs/eco2.rst``). The lanes' output stage (``out_code`` to
 the output register) gains a load on each lane's flag and top bit; its worst slack moved
 from +165 to +140 ps, and the clipped-code toggle's from +203 to +116 ps, since the same
 flag nets now run further.
 
-The hclk paths run at 2.5 ns and keep more than 2 ns. The toggle to the first
+The event logic runs on hclk at 2.5 ns with more than 0.7 ns to spare. The read data
+flops of bits 4 and 5 also take the answer of a table access from dclk under the maximum
+delay of one dclk period; those paths keep +255 and +173 ps (+352 ps in release 1.2),
+since release 1.2's read data net now runs to the new gate. The toggle to the first
 synchronizer stage is an asynchronous path under the existing maximum delay between dclk
 and hclk.
 
-Hold at FF. The new functional paths are at least 20.7 ps above the hold requirement in
-both modes (the synchronizer's second stage from its first, with both on one leaf). The
-shift paths into the inserted flops are one flop to the next on one leaf. No path needs
-spare inverters or a longer route for hold, and the worst hold slack of the block stays
-where release 1.2 had it.
+Hold at FF. The new functional paths keep at least 20.7 ps (the synchronizer's second
+stage from its first, both on one leaf). The clock stubs to the spare flops slow their
+two hclk leaves by a few picoseconds, which takes the worst functional hold of the block
+from 12.1 to 10.8 ps (the removal check of ``hresetn`` at the hclk reset synchronizer) and
+the worst shift hold from 13.1 to 11.4 ps, on the flow's timing; the record gives the
+sign-off figures. No path needs spare inverters in pairs or a longer route for hold.
 
 Clocks and scan chains
 ----------------------
@@ -248,10 +259,14 @@ frozen check lists the 14 flops as the only changes of the tree.
 
 Each group of flops goes into a scan chain just ahead of the successor of its nearest flop
 of the same branch, so that no lockup latch is needed, and each synchronizer's first
-stage is followed by its second. Chain 12 (dclk free branch) grows from 580 to 584 cells
+stage is followed by its second. The neighbour may hang on another leaf of the same
+branch (the west synchronizer follows a flop of hclk leaf 11 from leaf 13). Chain 12 (dclk free branch) grows from 580 to 584 cells
 and chain 15 (hclk free branch) from 237 to 247. Both take an even number of inverting
 flops, so their output inversion stays as it was (inverted for chain 12, true for
-chain 15). The spare flops take their neighbour's scan-enable leaf.
+chain 15). Inside chain 15, though, the three AHB west flops at positions 99 to 101 turn
+the load polarity of the next 114 flops around until the AHB east group restores it, so
+release 1.2's scan patterns and chain list do not serve release 1.3, which hands off its
+own. The spare flops take their neighbour's scan-enable leaf.
 
 The scan shift check leaves out only a spare flop whose clock pin is tied, and is shown
 to fail on a netlist in which an unused spare's clock is connected and the flop is left
@@ -283,15 +298,19 @@ OR5, OR2 and XNOR2, and every spare flop of the centre and AHB groups. What is l
    * - lanes 2, 4, 5 and 6 (each)
      - 2 SDFHx1, NAND2x1, NOR2x1
    * - centre west
-     - 2 INVx1, 2 AND3x1, AND2x2, AND4x1, AO21x1, AO332x1, OA331x1, OR3x1
+     - 2 INVx1, 2 AND3x1, AND2x2, AND4x1, AO332x1, OA331x1, OR3x1
    * - centre east
      - 2 INVx1, AND3x1, AND2x2, AND4x1, AO21x1, AO221x1, AO32x1, OA331x1, OR3x1
-   * - AHB west and AHB east (each)
+   * - AHB west
      - AO332x1, OR3x1
+   * - AHB east
+     - AO21x1, AO332x1, OR3x1
 
 A next change that needs flops near the centre or the AHB block must take them from the
-lane groups (lanes 3 and 4 lie 25 to 30 um from the centre groups), and one that needs an
-XOR or a wide OR has none left.
+lane groups (lanes 3 and 4 lie 25 to 30 um from the centre groups) on new clock stubs, and
+one that needs an XOR or a wide OR has none left. The AHB groups keep no inverter, NAND,
+NOR, AND or flop, and no spare buffer is left anywhere, so a further event bit in hclk
+(five flops and their logic) would in practice be a change in the base layers.
 
 Building and sign-off
 ---------------------

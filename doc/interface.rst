@@ -282,10 +282,13 @@ A high and a low clip in one word, in one cycle or in a run of cycles set both b
 ``CODE_CLIPPED`` keeps its meaning, so software written for release 1.1 runs unchanged.
 
 The three bits pass to hclk on separate synchronizers whose toggles change in the same
-dclk cycle. A read can therefore show ``CODE_CLIPPED`` set and the direction bit of the
-same clip still clear, or the reverse, when its address phase is sampled within one hclk
-cycle of the first of them being set. A read one hclk cycle later shows both. Which of
-them is set first is free.
+dclk cycle, so each is set at an hclk edge of its own. A read can show ``CODE_CLIPPED``
+set and the direction bit of the same clip still clear, or the reverse, when its address
+phase is sampled within one hclk cycle of the first of them being set. A read one hclk
+cycle later shows both. Which of them is set first is free. The bits stay independent
+sticky bits: a write of 1 or an hclk reset that falls in that cycle acts on each bit by
+its own rule, so it can clear one of them and leave the other, and they then disagree
+until the next clip of that direction.
 
 Commit
 ~~~~~~
