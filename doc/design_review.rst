@@ -336,8 +336,9 @@ integration notes, or in the grade's settings and the scan shift check.
      - moderate
      - the plan, the interface table and the integration notes give the delay outside the
        block: about 14.3 ns at 1.6 GHz, 15.5 ns at 1.48 GHz
-     - not covered by a run: the released bench is kept unchanged and calibrates one loop
-       delay (``capture``, ``cap_offset`` 260 to 264)
+     - bench ``+test=capture +long_loop`` of release 1.3: a loop at the end of the range
+       calibrates to ``cap_offset`` 383 and an applied block matches the model bit for bit
+       (release 1.2's bench is kept unchanged)
    * - G3
      - The spare mix does not hold the 1.1 change it was sized from: no OR5, AND4 or
        OA331, AO332 only 40 um away beside the AHB pins, 18 of the 21 inverters, and every
@@ -363,7 +364,9 @@ integration notes, or in the grade's settings and the scan shift check.
      - minor
      - the interface specification, the specification and the integration notes give the
        range, 205 to 533 MHz (190 to 493 MHz at 1.48 GHz)
-     - not covered by a run: the bench runs hclk at 400 MHz only
+     - bench of release 1.3: the clip checks of bits 3, 4 and 5 at hclk 532.8 MHz
+       (``+test=bypass +clip +hclk_ps=1877``) and 205.0 MHz
+       (``+test=commit_idle +clip +hclk_ps=4878``); release 1.2's bench is kept unchanged
    * - G6
      - Text errors: the fitter's -57 ps in 1.1 is a 1237 ps data path with 17.8 ps of net
        skew, not 57 ps of skew; the stage edges of the final add and the compress were one
@@ -414,7 +417,9 @@ The bound holds at both ends of the hclk range, and no reset sets a bit spurious
      - the interface specification states that the bits stay independent sticky bits,
        which such a write or reset can leave disagreeing until the next clip of that
        direction; no design change, since each bit then follows bit 3's rules exactly
-     - bench ``+test=registers +clip +direction``, writes around a clip's events
+     - bench ``+test=registers +clip``: reads of ``EVENTS`` at every hclk edge, and writes of 1
+       around each direction bit's setting edge; RTL simulation sets the three bits on one
+       edge, so the split itself is not produced
    * - S3
      - The worst new path (lane 4's top bit into the high toggle) had +8.7 ps on the
        flow's timing, and no spare buffer is left to mend a miss.

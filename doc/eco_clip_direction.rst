@@ -333,8 +333,13 @@ Its goals hold cells added, removed, moved and resized at 0 and nets routed agai
 Verification
 ------------
 
-The bench patch of this ECO checks each bit as the interface specification gives it,
-including both directions in one word and in every lane, the bound, the collision with a
-write of 1, and each reset in mid-traffic. It also adds runs at the end of ``cap_offset``'s
-range and at the lowest and highest hclk of the bound's range. The design review of this
-plan and its cases are in the project's review table.
+The bench patch of this ECO checks each bit as the interface specification gives it:
+high only, low only and both in one word, in lanes far apart and in consecutive words,
+each direction in every lane, exact sums of 0 and 16383, the bound (also with a clip of
+the other direction waiting for the pacing), the collision with a write of 1, and each
+reset in mid-traffic with the first access after it. Since the sign-off bench takes twelve
+runs at most, the checks ride on existing runs by plusarg: ``+test=registers +clip`` at
+400 MHz hclk, ``+test=bypass +clip +hclk_ps=1877`` and ``+test=commit_idle +clip
++hclk_ps=4878`` at the ends of the bound's hclk range, and ``+test=capture +long_loop`` at
+the end of ``cap_offset``'s range. The design review of this plan and its cases are in the
+project's review table.
