@@ -220,7 +220,7 @@ grade1600_equivalence: grade1600_route
 
 # Release 1.3: the clip-direction ECO in metal on the routed database of release 1.2
 ECO2_MAKE := $(MAKE) --no-print-directory LEVEL=eco2
-.PHONY: eco2_bench eco2_route eco2_equivalence
+.PHONY: eco2_bench eco2_route eco2_early eco2_equivalence
 
 eco2_bench:
 	$(ECO2_MAKE) bench
@@ -229,12 +229,15 @@ eco2_route:
 	$(GRADE_MAKE) final
 	$(ECO2_MAKE) route check_route
 
+eco2_early: eco2_route
+	$(ECO2_MAKE) early
+
 eco2_equivalence: eco2_route
 	$(ECO2_MAKE) equivalence EQ_NETLIST=$(abspath build/eco2/route.v)
 
 ci: bench mutants coverage place early check_floorplan check_floorplan_fault final check_route check_route_fault \
   equivalence eco1_bench eco1_route eco1_equivalence grade1600_bench grade1600_route grade1600_early \
-  grade1600_equivalence eco2_bench eco2_route eco2_equivalence
+  grade1600_equivalence eco2_bench eco2_route eco2_early eco2_equivalence
 
 # Whole sign-off of one level: the layout to GDS and views, the sign-off command, then the own checks, the
 # floorplan check and the views check

@@ -36,6 +36,26 @@ dpd_1600,setup_slack_ns,0.023319
 dpd_1600,synth_cells,39556
 dpd_1600,timed_endpoints,44950
 dpd_1600,wire_length_um,282552
+dpd_1600_eco2,bench_clip_direction_hclk_cycles,7
+dpd_1600_eco2,bench_clip_event_hclk_cycles,4
+dpd_1600_eco2,bench_latency_cycles,11
+dpd_1600_eco2,bench_power_from_ns,8004
+dpd_1600_eco2,bench_power_to_ns,9882
+dpd_1600_eco2,bench_samples_per_cycle,8
+dpd_1600_eco2,cell_area_um2,7266.1
+dpd_1600_eco2,core_area_um2,20211.9
+dpd_1600_eco2,die_area_um2,20879.1
+dpd_1600_eco2,excepted_endpoints,650
+dpd_1600_eco2,exceptions,21
+dpd_1600_eco2,hold_slack_ns,0.010367
+dpd_1600_eco2,latency_spread_cycles,0
+dpd_1600_eco2,max_delays_ns,5.4375
+dpd_1600_eco2,period_ns,0.625
+dpd_1600_eco2,power_mw,173.54
+dpd_1600_eco2,setup_slack_ns,0.011497
+dpd_1600_eco2,synth_cells,39839
+dpd_1600_eco2,timed_endpoints,45020
+dpd_1600_eco2,wire_length_um,285074
 dpd_eco1,bench_clip_event_hclk_cycles,4
 dpd_eco1,bench_latency_cycles,11
 dpd_eco1,bench_power_from_ns,8797
