@@ -107,11 +107,31 @@ instances as a whole). Release 1.3's ``dpd.lef`` is the same file as release 1.2
 empty ``diff``), so the chip floorplan stays valid.
 
 What you change for release 1.3: the timing views, the netlist, the SPEF and the scan
-chain list, used together, and the register description of ``EVENTS``. The clock tree
-gained 14 sinks on existing leaves (four on dclk's free branch, ten on hclk's free
-branch), so the insertion delays of the grade stand (see the record for the figures).
-Chain 12 grew from 580 to 584 cells and chain 15 from 237 to 247, with their output
-inversions unchanged; take their order from release 1.3's ``dpd_scan_chains.txt``.
+chain list, used together, and the register description of ``EVENTS``. The clock tree's
+cells did not change, but it gained 14 sinks on existing leaves (four on dclk's free
+branch, ten on hclk's free branch), which moved the dclk insertion delay by up to 2 ps:
+
+.. list-table:: dclk insertion delay of release 1.3 from the pin, functional mode
+   :header-rows: 1
+
+   * - Corner
+     - Mean
+     - Latest sink
+   * - SS
+     - 307.1 ps
+     - 322.3 ps
+   * - TT
+     - 226.6 ps
+     - 240.8 ps
+   * - FF
+     - 181.3 ps
+     - 195.4 ps
+
+These are the own clock tree check's figures on the layout built by commit 766d230. Chain
+12 grew from 580 to 584 cells and chain 15 from 237 to 247, with their output inversions
+unchanged, but the load polarity of 114 flops inside chain 15 turned around, so release
+1.2's scan patterns do not serve release 1.3; take the order and inversions from release
+1.3's ``dpd_scan_chains.txt``.
 
 ``make LEVEL=eco2 views`` writes release 1.3's views under ``build/eco2/views/``.
 

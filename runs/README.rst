@@ -219,3 +219,53 @@ standard-cell area with fill left out.
      - 0
      - 7,266
      - :doc:`grade_1600`
+   * - ECO 2 in metal, attempt 1: lane terms chained through the lane groups
+     - uncommitted map, on the 1.2 final layout
+     - detailed routing
+     - -108.7 (routed DEF)
+     - -177.8
+     - +10.9 (routed DEF, func FF)
+     - 0
+     - 0
+     - 7,266
+     - :doc:`eco2`
+   * - ECO 2, attempt 2: long lanes straight to the OR, reset folded into the toggle
+     - uncommitted map
+     - detailed routing
+     - -20.3 (routed DEF)
+     - -27.4
+     - +10.9 (routed DEF, func FF)
+     - 0
+     - 0
+     - 7,266
+     - :doc:`eco2`
+   * - ECO 2, attempt 3: lane 1 straight to the OR, lane 0 split between the centre groups
+     - uncommitted map
+     - detailed routing
+     - -19.8 (routed DEF)
+     - -19.8
+     - +10.8 (routed DEF, func FF)
+     - 0
+     - 0
+     - 7,266
+     - :doc:`eco2`
+   * - ECO 2, attempt 4: lane 0's top bit from its first inverter
+     - d092565
+     - GDS
+     - +8.7 (routed DEF)
+     - 0
+     - +10.8 (routed DEF, func FF)
+     - 0
+     - 0
+     - 7,266
+     - :doc:`eco2`
+   * - ECO 2, attempt 5: bit 4's read gate beside its flop (review row S4)
+     - 766d230
+     - sign-off with --record, SIGNOFF PASS
+     - +11.5 (sign-off)
+     - 0
+     - +10.4 (sign-off, func FF)
+     - 0
+     - 0
+     - 7,266
+     - :doc:`eco2`
