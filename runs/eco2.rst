@@ -199,3 +199,17 @@ optimistic and 15.7 ps pessimistic, within 2 and 25 ps).
 Not run: release 1.2's bench on release 1.3's netlist. Release 1.3's bench keeps release
 1.2's checks, widened to bits 4 and 5, and sign-off's gate simulation passed all twelve
 runs on the synthesized and the final netlist from three random starts and from all ones.
+
+CI
+--
+
+A clean checkout of ccf8456 ran ``.ci/run`` with HOME unset: 22 of 22 steps passed in about
+25 minutes. ECO 2's steps follow the grade's in their group:
+
+.. code-block:: text
+
+   ci: step eco2_bench passed in 119 s
+   ci: step eco2_route passed in 46 s
+   ci: step eco2_early passed in 127 s
+   ci: step eco2_equivalence passed in 19 s
+   ci: 22 passed, 0 failed
