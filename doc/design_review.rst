@@ -427,7 +427,7 @@ The bound holds at both ends of the hclk range, and no reset sets a bit spurious
      - the plan names the path and the metal-only remedies: lane 4's high term through the
        free ``spare_ahb_east_AO332x1_2`` from the lane's true flag and top bit, or the
        term's wires on M5 to M7; sign-off timing decides
-     - sign-off ``slack`` at SS (``runs/eco2.rst``)
+     - sign-off ``slack`` at SS (run record "ECO 2: direction of clipped codes, in metal")
    * - S4
      - The plan said hold stays where release 1.2 had it and hclk keeps more than 2 ns.
        The new clock stubs on two hclk leaves took the worst functional hold at FF from
@@ -437,7 +437,7 @@ The bound holds at both ends of the hclk range, and no reset sets a bit spurious
      - minor
      - bit 4's read gate moved to the west centre group, 25 um from its flop; the plan gives
        the figures
-     - sign-off ``slack`` in both modes (``runs/eco2.rst``)
+     - sign-off ``slack`` in both modes (run record "ECO 2: direction of clipped codes, in metal")
    * - S5
      - The three AHB west flops enter chain 15 at positions 99 to 101, which turns the load
        polarity of the next 114 flops around until the AHB east group restores it, so

@@ -229,7 +229,7 @@ the OR5, the AO21 and the XNOR. The pending flops keep +78 ps or more. No spare 
 left to mend a miss, so the remedies in metal are to form lane 4's high term in the free
 ``spare_ahb_east_AO332x1_2`` from the lane's true flag and top bit, which takes the NOR's
 load off the flop, or to route the slow terms on M5 to M7. Sign-off timing decides
-(``runs/eco2.rst``). The lanes' output stage (``out_code`` to
+(run record "ECO 2: direction of clipped codes, in metal"). The lanes' output stage (``out_code`` to
 the output register) gains a load on each lane's flag and top bit; its worst slack moved
 from +165 to +140 ps, and the clipped-code toggle's from +203 to +116 ps, since the same
 flag nets now run further.
