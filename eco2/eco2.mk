@@ -22,6 +22,7 @@ BENCH_INPUTS := $(ECO2_APPLIED)
 $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def $(FLOW_DIR)/route.v $(FLOW_DIR)/scan_chains.txt \
     $(FLOW_DIR)/spare_cells_used.txt $(FLOW_DIR)/spare_cells_left.txt $(FLOW_DIR)/spare_registers.txt &: $(ECO2_BASE_DIR)/final.odb \
     eco2/change.tcl eco2/spare_map.tcl $(FLOW_SETTINGS) flow/util.tcl
+	@mkdir -p $(FLOW_DIR)
 	ECO_START=$(abspath $(ECO2_BASE_DIR)) $(call run_layout,eco2/change.tcl) 2>&1 | tee $(FLOW_DIR)/route.log
 
 # Report the routed change on the extraction of its DEF
