@@ -242,7 +242,7 @@ ci: bench mutants coverage place early check_floorplan check_floorplan_fault fin
 # Whole sign-off of one level: the layout to GDS and views, the sign-off command, then the own checks, the
 # floorplan check and the views check
 .PHONY: signoff signoff_level
-signoff_level: gds final views picture
+signoff_level: gds final views picture $(SIGNOFF_INPUTS)
 	status=0 ; signoff run $(SIGNOFF_CONFIG) || status=1 ; \
 	for check in own_checks check_floorplan check_views $(LEVEL_EXTRA) ; do $(MAKE) $$check || status=1 ; done ; \
 	exit $$status

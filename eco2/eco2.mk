@@ -18,6 +18,10 @@ $(RTL_FILES) $(ECO2_SOURCE_DIR)/tb/dpd_xcheck_tb.sv: $(ECO2_APPLIED) ;
 
 BENCH_INPUTS := $(ECO2_APPLIED)
 
+# The change stage reads no synthesis, so the sign-off run asks for the patched sources and their
+# synthesized netlist, its reference, itself.
+SIGNOFF_INPUTS := $(ECO2_APPLIED) $(FLOW_DIR)/synth.v
+
 # Connect the spare cells and route the change
 $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def $(FLOW_DIR)/route.v $(FLOW_DIR)/scan_chains.txt \
     $(FLOW_DIR)/spare_cells_used.txt $(FLOW_DIR)/spare_cells_left.txt $(FLOW_DIR)/spare_registers.txt &: $(ECO2_BASE_DIR)/final.odb \
