@@ -269,3 +269,14 @@ standard-cell area with fill left out.
      - 0
      - 7,266
      - :doc:`eco2`
+   * - releases 1.0 to 1.3
+     - 8172985, clean checkout; 1.3 again at 52b2f0c in the same checkout
+     - make signoff: SIGNOFF PASS on 1.0, 1.1 and 1.2, stop at 1.3's first step; 1.3's level then
+       SIGNOFF PASS
+     - +11.5 (sign-off, 1.3)
+     - 0
+     - +10.4 (sign-off, 1.3)
+     - 0
+     - 0
+     - 7,266
+     - :doc:`eco2`

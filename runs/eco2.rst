@@ -213,3 +213,25 @@ A clean checkout of ccf8456 ran ``.ci/run`` with HOME unset: 22 of 22 steps pass
    ci: step eco2_early passed in 127 s
    ci: step eco2_equivalence passed in 19 s
    ci: 22 passed, 0 failed
+
+Clean build
+-----------
+
+A clean checkout of 8172985 ran ``make signoff``. Releases 1.0, 1.1 and 1.2 rebuilt to their
+released final DEFs (45ce791b..., 15330374..., 84479c97...) and passed, each with SIGNOFF PASS and
+every own check, the floorplan check and the views check. Release 1.3 then stopped at its first
+step (98 minutes in all, exit 2):
+
+.. code-block:: text
+
+   Error: change.tcl, 392 couldn't open ".../build/eco2/scan_chains.txt": no such file or directory
+
+In a clean checkout nothing had made ``build/eco2`` before the change stage, which the working
+build had from earlier steps, and the sign-off run would also have lacked the patched sources and
+the reference netlist, which the change stage does not read. Commit 85760ce makes the folder and
+52b2f0c builds both ahead of the level's sign-off. The same checkout, updated to 52b2f0c, then ran
+``make LEVEL=eco2 signoff_level`` from an empty ``build/eco2`` on its rebuilt grade (30 minutes,
+exit 0): the final DEF equals the layout of record (sha256 ffaefd53...), sign-off gave SIGNOFF PASS
+(29 passed, the record compared), and every own check, the floorplan check, the views check and
+the release comparison passed. A single clean run of all four levels at one commit is still to be
+made.
