@@ -280,3 +280,13 @@ standard-cell area with fill left out.
      - 0
      - 7,266
      - :doc:`eco2`
+   * - releases 1.0 to 1.3
+     - 094bc10, clean checkout
+     - make signoff: SIGNOFF PASS on all four levels
+     - +11.5 (sign-off, 1.3)
+     - 0
+     - +10.4 (sign-off, 1.3)
+     - 0
+     - 0
+     - 7,266
+     - :doc:`eco2`

@@ -233,5 +233,27 @@ the reference netlist, which the change stage does not read. Commit 85760ce make
 ``make LEVEL=eco2 signoff_level`` from an empty ``build/eco2`` on its rebuilt grade (30 minutes,
 exit 0): the final DEF equals the layout of record (sha256 ffaefd53...), sign-off gave SIGNOFF PASS
 (29 passed, the record compared), and every own check, the floorplan check, the views check and
-the release comparison passed. A single clean run of all four levels at one commit is still to be
-made.
+the release comparison passed.
+
+A clean checkout of 094bc10, with the build folder empty, then ran ``make signoff`` through all four
+levels in 112 minutes (exit 0). The final DEFs kept their hashes (45ce791b..., 15330374...,
+84479c97... and ffaefd53...), and every own check, the floorplan check and the views check passed on
+each level. From its log:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpd_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpd_1600: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 113 s
+           note: clock_tree: frozen.except allows 14 changes
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS dpd_1600_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   compare_release: LEF equal to release 1.2's
+   gds_layers: placed cells equal, 199768 instances
+   make signoff exit 0 after 6720 s
+
+Release 1.3's frozen items read 0 changes for ports, pins, pin order, outline, base layers and
+clock tree (beyond the 14 listed sinks), and its goals 0 cells added, removed, moved or resized and
+140 nets routed again (at most 350). Its figures equal those of the sign-off of record: setup
++11.5 ps at SS, hold +10.4 ps (func, FF) and +11.4 ps (shift, FF), 173.5 mW.
