@@ -20,7 +20,7 @@ Ports
      - Meaning
    * - ``wave_data``
      - in
-     - 128
+     - 16 x ``LANES``
      - west
      - dclk
      - lane ``i`` in bits ``16i+15 .. 16i``: code in bits 13:0 (offset binary), markers in 15:14
@@ -38,7 +38,7 @@ Ports
      - the sequencer holds the output; tables may be written
    * - ``dac_data``
      - out
-     - 128
+     - 16 x ``LANES``
      - east
      - dclk
      - corrected codes with their markers, same layout; zero while ``dac_valid`` is low
@@ -103,8 +103,8 @@ Ports
      - sclk
      - scan chain outputs; low in the RTL, driven by the chains after stitching
 
-With ``LANES`` below 8, ``wave_data`` bits above ``16 x LANES`` are ignored and the same
-bits of ``dac_data`` are zero.
+The sample ports are 128 bits wide in releases 1.0 to 1.3 (eight lanes) and 64 bits wide
+in release 1.4 (four lanes). Every other port is the same in every release.
 
 Waveform path
 -------------
@@ -159,7 +159,8 @@ Register map
    * - 0x008
      - ``CAPCFG``
      - RW shadow
-     - 8:0 ``CAP_OFFSET`` (16; below 16 acts as 16, above 383 as 383), 17:16 ``ADC_PICK`` (0)
+     - 8:0 ``CAP_OFFSET`` (16; at eight lanes below 16 acts as 16 and above 383 as 383, at
+       four lanes below 8 acts as 8 and above 191 as 191), 17:16 ``ADC_PICK`` (0)
    * - 0x00C
      - ``FLOOR``
      - RW shadow

@@ -18,8 +18,10 @@ Sizing parameter
 
 ``LANES`` sets the number of lanes and table replicas. The planned value is 8 and the
 accepted range is 4 to 8. Eight lanes carry eight samples per cycle. At four lanes the
-channel runs at half rate (5.92 GS/s) on 12 macros. The value used for the hand-off is
-recorded with the first synthesis in the run records.
+channel runs at half rate (5.92 GS/s) on 12 macros. Releases 1.0 to 1.3 have eight lanes
+and 128-bit sample ports. Release 1.4 is the four-lane derivative, with 64-bit sample
+ports and the capture pairing given below for four lanes. Only 4 and 8 define a
+pairing.
 
 Table
 -----
@@ -155,23 +157,34 @@ through the synchronizer. If it is below 2 or above 6 (a lost or drifting oclk, 
 reset), capture flushes, aligns again, and sets the sticky flag ``CAP_REALIGNED``.
 
 Pairing. Emitted samples are counted at the input register: the sample in lane ``i``
-of the word held there in dclk cycle ``w`` has index ``8w + i``. ADC word ``j`` read in
-cycle ``w_j = R + floor(5j/2)`` has its sample ``adc_pick`` paired with the code pair
+of the word held there in dclk cycle ``w`` has index ``LANES * w + i``. ADC word ``j`` read
+in cycle ``w_j = R + floor(5j/2)`` has its sample ``adc_pick`` paired with the code pair
 (``prev``, ``cur``) of emitted sample
 
 .. code-block:: text
 
-   s_j = 8 * w_j + 4 * (j mod 2) + 5 * adc_pick - cap_offset
+   eight lanes:  s_j = 8 * w_j + 4 * (j mod 2) + 5 * adc_pick - cap_offset
+   four lanes:   s_j = 4 * w_j + 2 * (j mod 2) + floor(5 * adc_pick / 2) - cap_offset
 
-``cap_offset`` (16 to 383 samples; smaller values act as 16 and larger ones as 383) absorbs the loop delay
-from the input register through the lane, the DAC, the ADC and the FIFO. Each ADC
-word covers 20 emitted samples, so ``s_j`` steps by 20 and the word and lane of the
-paired sample alternate between two delays. The paired code pair comes from a delay
-line of selected samples, up to 48 cycles deep. The pairing is defined
-for eight lanes, the planned size.
+``cap_offset`` absorbs the loop delay from the input register through the lane, the
+DAC, the ADC and the FIFO. Its range is 48 dclk cycles of samples less one: 16 to 383
+samples at eight lanes and 8 to 191 at four. Smaller values act as the lower end and
+larger ones as the upper end. Each ADC word covers 2.5 dclk cycles, which is 20 emitted
+samples at eight lanes and 10 at four, so ``s_j`` steps by that much and the word and
+lane of the paired sample alternate between two delays. The paired code pair comes
+from a delay line of selected samples, up to 48 cycles deep.
+
+At four lanes one ADC sample spans 2.5 emitted samples, so picks 0 and 2 fall on
+emitted samples 0 and 5 of the word and picks 1 and 3 fall halfway between samples 2
+and 3, and 7 and 8. Such a pick is paired with the earlier of the two (2 or 7). Its
+conversion therefore lies half a sample period later within its paired sample than
+that of an even pick. Where the loop's phase carries that conversion into the next
+sample, the snapshot pairs it with the sample before the one it converted, and the
+right ``cap_offset`` for that pick is one less than for an even pick. Calibrate
+``cap_offset`` with the pick that is in use.
 
 Calibration. Because the read start is decided through a synchronizer, the mapping
-can change by up to eight samples from one alignment to the next. Every alignment
+can change by up to one dclk cycle (``LANES`` samples) from one alignment to the next. Every alignment
 therefore sets ``CAP_STALE``, and while it is set no pair is used. Software measures
 the loop delay with the pair snapshot register, writes ``cap_offset`` and commits,
 which clears ``CAP_STALE``. A snapshot holds the ADC sample and the paired current code
