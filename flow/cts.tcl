@@ -41,6 +41,22 @@ proc is_repeater {inst} {
   regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
+# Follow a net back through repeaters to the net that feeds them
+proc source_net {net} {
+  while {true} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      return $net
+    }
+    set input [lindex [loads_of_inst [$driver getInst]] 0]
+    set net [$input getNet]
+  }
+}
+
+proc loads_of_inst {inst} {
+  lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }
+}
+
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -49,7 +65,8 @@ proc centre {box} {
 set dclk_port [$block findBTerm dclk]
 set dclk_mux [[lindex [loads_of [$dclk_port getNet]] 0] getInst]
 set dclk_mux_net [output_net $dclk_mux]
-set scan_clock [[$dclk_mux findITerm B1] getNet]
+# Timing repair may buffer sclk, which is a clock only in shift mode, so its nets are compared at their source.
+set scan_clock [source_net [[$dclk_mux findITerm B1] getNet]]
 set roots [list $dclk_mux]
 set fclk_mux ""
 # The divider is the clock gate on the root mux output whose gated clock reaches the fclk scan mux.
@@ -67,7 +84,7 @@ foreach iterm [loads_of $dclk_mux_net] {
   }
   foreach load $reached {
     set mux [$load getInst]
-    if {[$mux getMaster] eq [$dclk_mux getMaster] && [[$mux findITerm B1] getNet] eq $scan_clock} {
+    if {[$mux getMaster] eq [$dclk_mux getMaster] && [source_net [[$mux findITerm B1] getNet]] eq $scan_clock} {
       set divider $inst
       set fclk_mux $mux
     }
@@ -169,7 +186,7 @@ foreach inst [concat $roots $trunk] {
 set kept_roots {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match ICG* $master] || ([string match AO22* $master] && [[$inst findITerm B1] getNet] eq $scan_clock)} {
+  if {[string match ICG* $master] || ([string match AO22* $master] && [source_net [[$inst findITerm B1] getNet]] eq $scan_clock)} {
     lappend kept_roots [$inst getName]
   }
 }

@@ -71,7 +71,7 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 # A level that must fit an outline already released gives its core size instead.
 if {[info exists core_size]} {
   lassign $core_size core_width core_height
-  puts "floorplan: the core keeps the released size"
+  puts "floorplan: the core keeps the size that the settings give"
 } else {
   set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
   set core_height [expr {sqrt($core_area * $aspect_ratio)}]

@@ -37,16 +37,25 @@ foreach inst [$block getInsts] {
     set north_bottom [expr {min($north_bottom, [$box yMin])}]
   }
 }
-set band [odb::dbBlockage_create $block [$core xMin] $south_top [$core xMax] $north_bottom]
-$band setMaxDensity $band_density
-puts [format "global_place: band %.2f um to %.2f um held to %d%% density" \
-  [expr {$south_top / 1000.0}] [expr {$north_bottom / 1000.0}] $band_density]
+# With one bank row there is no band. The lanes' logic then fills the strip below its banks, and the buses cross
+# it on M4 and M6.
+set band {}
+if {$south_top > [$core yMin]} {
+  set band [odb::dbBlockage_create $block [$core xMin] $south_top [$core xMax] $north_bottom]
+  $band setMaxDensity $band_density
+  puts [format "global_place: band %.2f um to %.2f um held to %d%% density" \
+    [expr {$south_top / 1000.0}] [expr {$north_bottom / 1000.0}] $band_density]
+} else {
+  puts "global_place: one bank row, no band"
+}
 
 # Spread the cells
 # One site of padding beside each cell spreads the pins on M2, where the bank read data meets the corner
 # registers in the band.
 global_placement -timing_driven -routability_driven -density $place_density -pad_right $place_padding
-odb::dbBlockage_destroy $band
+if {$band ne {}} {
+  odb::dbBlockage_destroy $band
+}
 
 # Save
 write_db $build_dir/global_place.odb

@@ -43,8 +43,14 @@ set spare_groups {}
 foreach lane $lanes {
   lappend spare_groups lane$lane [list [dict get $lane_centres $lane] $band_centre] $spare_lane_cells
 }
-lappend spare_groups centre_west [list [expr {$centre_west + $centre_span / 3}] $band_centre] $spare_centre_cells
-lappend spare_groups centre_east [list [expr {$centre_west + 2 * $centre_span / 3}] $band_centre] $spare_centre_cells
+# With one bank row the accumulators fill the foot of the centre column, so a level may set the height of the
+# centre groups above them.
+set centre_y $band_centre
+if {[info exists spare_centre_height]} {
+  set centre_y [expr {[[$spare_block getCoreArea] yMin] + round($spare_centre_height * $spare_dbu)}]
+}
+lappend spare_groups centre_west [list [expr {$centre_west + $centre_span / 3}] $centre_y] $spare_centre_cells
+lappend spare_groups centre_east [list [expr {$centre_west + 2 * $centre_span / 3}] $centre_y] $spare_centre_cells
 lappend spare_groups ahb_west [list [expr {$centre_west + $centre_span / 3}] $north_y] $spare_ahb_cells
 lappend spare_groups ahb_east [list [expr {$centre_west + 2 * $centre_span / 3}] $north_y] $spare_ahb_cells
 
