@@ -101,13 +101,24 @@ if {![info exists ::env(START_DEF)] || ![file exists $::env(START_DEF)]} {
 }
 
 # Macros
-# Every macro stands in R0, MY, MX or R180, inside the core, with its pin edge toward its own logic: the
-# table banks of the west lanes face east and those of the east lanes west.
+# Every macro stands in R0, MY, MX or R180, inside the core, with its pin edge toward its own logic. In two bank
+# rows the table banks of the west lanes face east and those of the east lanes west. In one row each lane's
+# banks stand back to back, the western one facing west and the eastern one east.
 set banks 0
 set accumulators 0
 set bad_orient {}
 set bad_face {}
 set core_mid [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set bank_rows {}
+set lane_banks [dict create]
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+    set bank_rows [lsort -unique -integer [concat $bank_rows [[$inst getBBox] yMin]]]
+    regexp {^[^/]*lane[^/0-9]*([0-9]+)} [$inst getName] -> lane
+    dict lappend lane_banks $lane $inst
+  }
+}
+set one_row [expr {[llength $bank_rows] == 1}]
 foreach inst $macros {
   set orient [$inst getOrient]
   set box [$inst getBBox]
@@ -121,8 +132,16 @@ foreach inst $macros {
   switch [[$inst getMaster] getName] {
     fakeram7_256x32 {
       incr banks
-      set west [expr {([$box xMin] + [$box xMax]) / 2.0 < $core_mid}]
-      if {$west != $faces_east} {
+      if {$one_row} {
+        regexp {^[^/]*lane[^/0-9]*([0-9]+)} [$inst getName] -> lane
+        set partner [lsearch -inline -not -exact [dict get $lane_banks $lane] $inst]
+        set west [expr {$partner eq "" || [$box xMin] < [[$partner getBBox] xMin]}]
+        set facing [expr {$west ? !$faces_east : $faces_east}]
+      } else {
+        set west [expr {([$box xMin] + [$box xMax]) / 2.0 < $core_mid}]
+        set facing [expr {$west == $faces_east}]
+      }
+      if {!$facing} {
         lappend bad_face [$inst getName]
       }
     }
@@ -133,7 +152,8 @@ foreach inst $macros {
 }
 judge macro_count [expr {$banks >= 8 && $banks % 2 == 0 && $accumulators == 4}] "$banks table banks, $accumulators accumulators"
 judge macro_orientation [expr {[llength $bad_orient] == 0}] [expr {[llength $bad_orient] ? [join $bad_orient ", "] : "all in R0, MY, MX or R180 inside the core"}]
-judge macro_pins [expr {[llength $bad_face] == 0}] [expr {[llength $bad_face] ? "facing away: [join $bad_face {, }]" : "every bank faces its lane"}]
+judge macro_pins [expr {[llength $bad_face] == 0}] [expr {[llength $bad_face] ? "facing away: [join $bad_face {, }]" : \
+  ($one_row ? "every lane's banks stand back to back, facing out" : "every bank faces its lane")}]
 
 # Keep-outs
 # No standard cell overlaps a macro, its row halo, or the wider halo on its pin edge. Table banks and

@@ -9,10 +9,8 @@ module scan_shift_tb;
   localparam int EXTRA = 64;
   localparam realtime SCLK_HALF = 5ns;
 
-  logic [127:0] wave_data = '0;
   logic wave_valid = 1'b0;
   logic wave_hold = 1'b0;
-  logic [127:0] dac_data;
   logic dac_valid;
   logic dclk = 1'b0;
   logic drst_n = 1'b1;
@@ -40,7 +38,12 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
-  dpd dut (.*);
+  // Tie the sample ports by name, since their width follows LANES
+  dpd dut (
+    .wave_data ('0),
+    .dac_data  (),
+    .*
+  );
 
   // Longest chain sets the run
   function automatic int longest();
