@@ -451,3 +451,96 @@ The bound holds at both ends of the hclk range, and no reset sets a bit spurious
      - minor
      - the configuration takes 350, twice the plan's estimate of 175
      - sign-off ``goals``
+
+Review of the four-lane derivative
+----------------------------------
+
+The plan of release 1.4 (the four-lane derivative) was reviewed by one reviewer who had no
+part in it, with the requirements, the specification and the plan. The reviewer worked the
+pairing at four lanes by hand for each pick at both ends of ``cap_offset``'s range (8 and
+191), for even and odd reads and across an alignment, a clip in each lane of a 64-bit
+word, the outline against the macros, halos, strip and pin counts per edge, the commit
+bus to eight table macros at FF, the latency with the shorter transport, the idle ratio,
+the drop on the smaller grid, and the chains, lockups and shift hold. The pairing holds:
+every take matches the formula, the deepest is 48 cycles behind its read and inside the
+20 slots, no take comes after its read, and an alignment moves every pair by four
+samples. Row L10 was found while the RTL change was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The interface said that ``CLIP_HIGH`` and ``CLIP_LOW`` exist in release 1.3 only, and
+       the plan gave the 1.48 GHz part's register map, while release 1.4 carries release
+       1.3's function: a clip to 16383 in lane 2 reads ``EVENTS`` = 0x18 from the RTL where
+       a bench written from the interface would expect 0x08.
+     - serious
+     - the interface gives bits 4 and 5 in releases 1.3 and 1.4, with the 1.48 GHz hclk
+       range and reset length for release 1.4; the plan names release 1.3's register map
+     - bench ``+test=bypass +clip`` at 2028 and 5263 ps of hclk, ``+test=registers +clip``
+   * - L2
+     - The specification still spoke of eight lane flags, eight codes per cycle, 220 um of
+       transport and 1,250 macro inputs.
+     - minor
+     - the text gives ``LANES`` and both sizes' figures
+     - bench clip run with a clip in each lane 0 to 3
+   * - L3
+     - The outline was derived again at every synthesis, and the die goal leaves room for
+       only 44 um2 more cells: at 3,821 um2 the core takes one more row and the die
+       12,918 um2, over the goal of 12,900.
+     - moderate
+     - the outline is frozen with the RTL (``core_size`` in the derivative's settings); the
+       floorplan with it is the same DEF as before
+     - own check ``outline`` and the sign-off die-area goal
+   * - L4
+     - The west and east pin window was given from the core edge; the flow measures it from
+       the die edge.
+     - minor
+     - the plan gives it from the die edge
+     - ``check_floorplan`` pin sides
+   * - L5
+     - The plan counted about 600 macro inputs that need 50 ps of hold; the macros have 912
+       (8 x 42 and 4 x 144), and the accumulators' pins do not shrink with the lanes.
+     - minor
+     - corrected in the plan, with the expected hold-cell share a little above 3.4%
+     - own check ``hold_cells``
+   * - L6
+     - The eight-lane chains held 534 flops, not about 600; the die is 0.78 as wide, not two
+       thirds; the longest chain at four lanes is 355 flops, so a shift takes 3.55 us.
+     - minor
+     - corrected in the plan
+     - own check ``scan_shift``
+   * - L7
+     - The idle state's list of running branches left out the divider, reset copies, commit
+       receivers, active configuration, table bus, status synchronizers, the pair buffer's
+       read side and the ADC input register, none of which shrink with the lanes.
+     - minor
+     - the plan lists every free branch and bounds the ratio at about 5%
+     - own check ``idle_power``
+   * - L8
+     - The plan named the derivative's bench patch, which was not yet in the tree, so a
+       clean build of the level stopped.
+     - minor
+     - the bench patch is part of the release
+     - CI steps of the derivative from a clean clone
+   * - L9
+     - The plan said that the derivative meets every target before any sign-off of it.
+     - minor
+     - the plan states the targets; the run record gives the measured results
+     - ``make signoff`` and the derivative's run record
+   * - L10
+     - A pair formed in the dclk cycle in which a commit of a new ``cap_offset`` or
+       ``adc_pick`` takes effect is formed and judged under the old settings and may be
+       used, while the specification said that no pair is used after such a commit. The
+       same holds at eight lanes.
+     - minor
+     - the specification states it; the pair is consistent with the old settings, so no
+       design change
+     - no run produces it: the bench commits offsets while ``CAP_STALE`` is set, when no
+       pair is used in that cycle either

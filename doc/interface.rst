@@ -183,7 +183,7 @@ Register map
      - RW1C
      - 0 ``CAP_REALIGNED`` (0), 1 ``DRST_SEEN`` (1), 2 ``BLOCK_DONE`` (0),
        3 ``CODE_CLIPPED`` (0), 4 ``CLIP_HIGH`` (0), 5 ``CLIP_LOW`` (0); bits 4 and 5 exist
-       in release 1.3 only and read as zero in the others
+       in releases 1.3 and 1.4 and read as zero in the others
    * - 0x020
      - ``BLOCKS``
      - RO
@@ -506,3 +506,9 @@ Release 1.3 is release 1.2 with ``CLIP_HIGH`` and ``CLIP_LOW`` added to ``EVENTS
 Clip direction). Its clock rates, hclk range and reset lengths are those of the 1.6 GHz
 grade in the table above. The 1.48 GHz part has no spare cells and does not get the two
 bits, so they read as zero in releases 1.0 and 1.1.
+
+Release 1.4 is the four-lane derivative of release 1.3 at 1.48 GHz. It has release 1.3's
+registers, ``CLIP_HIGH`` and ``CLIP_LOW`` included, with the 1.48 GHz figures of the
+table above (hclk from 190 to 493 MHz for the bound of all three clip bits, ``drst_n``
+at least 43 ns), 64-bit sample ports, ``LANES`` = 4 in the ``ID`` register, and the
+four-lane capture pairing of the specification with ``CAP_OFFSET`` from 8 to 191.

@@ -3,7 +3,7 @@ Zeolite-DPD specification
 
 Zeolite-DPD corrects the incomplete settling of one DAC channel of a four-channel
 arbitrary waveform generator. It sits between the channel's waveform sequencer and
-the DAC core, takes eight 14-bit codes per dclk cycle (11.84 GS/s at 1.48 GHz), adds
+the DAC core, takes ``LANES`` 14-bit codes per dclk cycle (eight, 11.84 GS/s at 1.48 GHz), adds
 to each code a correction read from a 16 x 32 table indexed by the previous and the
 current code, and interpolates the table bilinearly. A block least-squares fitter
 learns the table from the observation ADC and writes its update into every table
@@ -120,7 +120,7 @@ the DAC samples the output.
 The computation of ``C`` in parallel with ``A`` removes the stage that would compute
 ``b - a``, so the port-to-port latency is 11 with eleven registers in series. The first
 and last stages carry only transport, because lane ``LANES-1``'s input and lane 0's
-output lie about 220 um from their pins.
+output lie about 220 um from their pins at eight lanes (about 165 um at four).
 
 Table port
 ----------
@@ -202,7 +202,9 @@ only when the sample and its previous sample were both corrected, the ADC word h
 ``adc_valid`` set, and ``CAP_STALE`` is clear. After every alignment, and after
 a commit that changes ``cap_offset`` or ``adc_pick``, no pair is used and no snapshot
 is taken until the delay line has refilled with samples chosen under the new
-settings (11 frames of five dclk cycles), so pairs from before it are never used. After ``wave_hold`` falls, pairs are
+settings (11 frames of five dclk cycles), so pairs from before it are never used. A pair
+formed in the dclk cycle in which the committed values take effect is still formed and
+judged under the old settings, and may be used. After ``wave_hold`` falls, pairs are
 used only once both codes were emitted after the fall. Pairs pass to the fitter's
 fclk domain through a two-entry buffer, because the schedule's reads fall on both
 dclk phases.
@@ -312,7 +314,7 @@ events) and a Gray-coded counter (applied blocks). The register map and the rule
 for requests that meet on one resource are in the interface specification.
 
 From release 1.1 a sticky event, ``CODE_CLIPPED``, tells software that a lane
-saturated a corrected code. The eight lane flags are ORed on a free dclk branch into a
+saturated a corrected code. The ``LANES`` lane flags are ORed on a free dclk branch into a
 toggle that flips at most once in 16 dclk cycles, so that hclk sees every change
 however often the lanes clip. The plan and review of this change are in "ECO 1:
 clipped-code event".
@@ -469,7 +471,7 @@ wire in a dclk stage. The macro read (218 ps in its typical view, 240 ps with th
 derate) therefore gets a stage of its own, every multiply gets two, and the cross-die
 transport gets the first and last stages alone.
 
-Hold. About 1,250 macro input pins need 50 ps of hold each. The macro clock pins hang
+Hold. About 1,250 macro input pins need 50 ps of hold each at eight lanes (912 at four). The macro clock pins hang
 on the register tree, so this is met by clock balance with few buffers. Hold-fixing
 cells stay under 7% of standard-cell area.
 
