@@ -9,7 +9,8 @@ include tools/tools.mk
 # Level
 # LEVEL=eco1 builds the ECO of release 1.1 on the routed database of release 1.0, from a patched copy of
 # the sources, in a build folder of its own. LEVEL=grade1600 builds the 1.6 GHz grade (release 1.2), and
-# LEVEL=eco2 its metal-only ECO (release 1.3) on the grade's routed database.
+# LEVEL=eco2 its metal-only ECO (release 1.3) on the grade's routed database. LEVEL=lane4 builds the four-lane
+# derivative (release 1.4) on an outline of its own.
 LEVEL ?= base
 ifeq ($(LEVEL),eco1)
 FLOW_DIR := build/eco1
@@ -45,8 +46,19 @@ CHECKS_DIR := $(FLOW_DIR)/checks
 EQ_DIR := $(FLOW_DIR)/eq
 export DESIGN_JSON := eco2/design.json
 XCHECK_BENCH := $(FLOW_DIR)/src/tb/dpd_xcheck_tb.sv
+else ifeq ($(LEVEL),lane4)
+FLOW_DIR := build/lane4
+RTL_FILES := $(patsubst %,$(FLOW_DIR)/src/%,$(sort $(wildcard rtl/*.sv)))
+LEVEL_SETTINGS := lane4/settings.tcl
+SIGNOFF_CONFIG := signoff/dpd_4lane.toml
+SIGNOFF_DIR := build/signoff/lane4
+LAYOUT_PICTURE := doc/layout_4lane.png
+CHECKS_DIR := $(FLOW_DIR)/checks
+EQ_DIR := $(FLOW_DIR)/eq
+export DESIGN_JSON := lane4/design.json
+XCHECK_BENCH := $(FLOW_DIR)/src/tb/dpd_xcheck_tb.sv
 else ifneq ($(LEVEL),base)
-$(error LEVEL is base, eco1, grade1600 or eco2)
+$(error LEVEL is base, eco1, grade1600, eco2 or lane4)
 endif
 
 # Physical flow
@@ -81,6 +93,9 @@ include eco2/eco2.mk
 else
 ifeq ($(LEVEL),grade1600)
 include grade1600/grade.mk
+endif
+ifeq ($(LEVEL),lane4)
+include lane4/lane4.mk
 endif
 $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def &: $(FLOW_DIR)/synth.v $(FUNC_SDC) $(FLOW_SETTINGS) flow/floorplan.tcl
 	$(call run_layout,flow/floorplan.tcl) 2>&1 | tee $(FLOW_DIR)/floorplan.log
@@ -235,9 +250,35 @@ eco2_early: eco2_route
 eco2_equivalence: eco2_route
 	$(ECO2_MAKE) equivalence EQ_NETLIST=$(abspath build/eco2/route.v)
 
+# Release 1.4: the four-lane derivative, from synthesis on an outline of its own
+LANE4_MAKE := $(MAKE) --no-print-directory LEVEL=lane4
+.PHONY: lane4_bench lane4_mutants lane4_coverage lane4_route lane4_early lane4_floorplan lane4_equivalence
+
+lane4_bench:
+	$(LANE4_MAKE) bench
+
+lane4_mutants:
+	$(LANE4_MAKE) mutants
+
+lane4_coverage:
+	$(LANE4_MAKE) coverage
+
+lane4_route:
+	$(LANE4_MAKE) route check_route
+
+lane4_early:
+	$(LANE4_MAKE) early
+
+lane4_floorplan:
+	$(LANE4_MAKE) check_floorplan check_floorplan_fault
+
+lane4_equivalence: lane4_route
+	$(LANE4_MAKE) final equivalence
+
 ci: bench mutants coverage place early check_floorplan check_floorplan_fault final check_route check_route_fault \
   equivalence eco1_bench eco1_route eco1_equivalence grade1600_bench grade1600_route grade1600_early \
-  grade1600_equivalence eco2_bench eco2_route eco2_early eco2_equivalence
+  grade1600_equivalence eco2_bench eco2_route eco2_early eco2_equivalence lane4_bench lane4_mutants lane4_coverage \
+  lane4_route lane4_early lane4_floorplan lane4_equivalence
 
 # Whole sign-off of one level: the layout to GDS and views, the sign-off command, then the own checks, the
 # floorplan check and the views check
@@ -248,10 +289,11 @@ signoff_level: gds final views picture $(SIGNOFF_INPUTS)
 	exit $$status
 
 # Every level: release 1.0, then its ECO (release 1.1), then the 1.6 GHz grade (release 1.2) and its ECO
-# (release 1.3)
+# (release 1.3), then the four-lane derivative (release 1.4)
 signoff:
 	status=0 ; $(MAKE) signoff_level || status=1 ; $(ECO_MAKE) signoff_level || status=1 ; \
-	$(GRADE_MAKE) signoff_level || status=1 ; $(ECO2_MAKE) signoff_level || status=1 ; exit $$status
+	$(GRADE_MAKE) signoff_level || status=1 ; $(ECO2_MAKE) signoff_level || status=1 ; \
+	$(LANE4_MAKE) signoff_level || status=1 ; exit $$status
 
 include scripts/checks.mk
 include tools/equiv.mk
