@@ -83,7 +83,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=bypass +clip +hclk_ps=2028",
+      "+test=bypass +clip +hclk_ps=2029",
       "+test=table",
       "+test=fitter",
       "+test=capture +long_loop",
