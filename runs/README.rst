@@ -290,3 +290,33 @@ standard-cell area with fill left out.
      - 0
      - 7,266
      - :doc:`eco2`
+   * - four lanes, trial layout at one bank row (band over the whole strip)
+     - d1dd08f with the trial netlist
+     - routing
+     - +20.6
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 4,537 (placement)
+     - :doc:`four_lane`
+   * - four lanes, first full pass
+     - a84d398 with the RTL patch
+     - GDS
+     - +21.5
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 4,583
+     - :doc:`four_lane`
+   * - four lanes, sign-off
+     - e975910
+     - sign-off, SIGNOFF FAIL on record alone; then --record, SIGNOFF PASS
+     - +23.9 (sign-off)
+     - 0
+     - +13.5 (sign-off)
+     - 0
+     - 0
+     - 4,583
+     - :doc:`four_lane`

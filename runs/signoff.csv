@@ -56,6 +56,26 @@ dpd_1600_eco2,setup_slack_ns,0.011497
 dpd_1600_eco2,synth_cells,39839
 dpd_1600_eco2,timed_endpoints,45020
 dpd_1600_eco2,wire_length_um,285074
+dpd_4lane,bench_clip_direction_hclk_cycles,8
+dpd_4lane,bench_clip_event_hclk_cycles,4
+dpd_4lane,bench_latency_cycles,11
+dpd_4lane,bench_power_from_ns,8797
+dpd_4lane,bench_power_to_ns,10825
+dpd_4lane,bench_samples_per_cycle,4
+dpd_4lane,cell_area_um2,4583.35
+dpd_4lane,core_area_um2,12305.8
+dpd_4lane,die_area_um2,12827.4
+dpd_4lane,excepted_endpoints,650
+dpd_4lane,exceptions,21
+dpd_4lane,hold_slack_ns,0.013517
+dpd_4lane,latency_spread_cycles,0
+dpd_4lane,max_delays_ns,5.7163
+dpd_4lane,period_ns,0.6757
+dpd_4lane,power_mw,85.875
+dpd_4lane,setup_slack_ns,0.023878
+dpd_4lane,synth_cells,24958
+dpd_4lane,timed_endpoints,28681
+dpd_4lane,wire_length_um,165625
 dpd_eco1,bench_clip_event_hclk_cycles,4
 dpd_eco1,bench_latency_cycles,11
 dpd_eco1,bench_power_from_ns,8797
