@@ -315,3 +315,10 @@ the 1.48 GHz part, ``constraints/func.sdc`` and ``constraints/shift.sdc``, the f
 settings with ``lane4/settings.tcl`` (spare cells and thread count), and the sign-off
 configuration ``signoff/dpd_4lane.toml`` with the derivative's locked limits. ``make
 signoff`` builds and signs off releases 1.0 to 1.4 in turn.
+
+RTL freeze
+----------
+
+The derivative's RTL, the patch of commit aee09a0 on release 1.3's sources, was frozen
+after its first full pass, together with the outline. A later change to it needs a
+reason from a report, a review or a failing test, and a row in the review table.

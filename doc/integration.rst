@@ -135,6 +135,76 @@ unchanged, but the load polarity of 114 flops inside chain 15 turned around, so 
 
 ``make LEVEL=eco2 views`` writes release 1.3's views under ``build/eco2/views/``.
 
+The four-lane derivative (release 1.4)
+--------------------------------------
+
+Release 1.4 is release 1.3's function with ``LANES`` = 4, for a channel at half rate: four
+samples per 1.48 GHz cycle (5.92 GS/s), the same fixed latency of 11 cycles, 8 table
+macros and 4 accumulator macros, on an outline of its own. It is not a drop-in for the
+eight-lane part. Tell the two apart by the ``LANES`` field of the ``ID`` register (bits
+15:8 read 4, so ``ID`` reads 0x5A440401), by the width of the sample ports in the LEF and
+netlist, and by the outline.
+
+.. list-table:: Outline and pins of release 1.4
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Releases 1.0 to 1.3
+   * - die
+     - 166.70 x 76.95 um (12,827 um2)
+     - 213.03 x 98.01 um
+   * - ``wave_data``, ``dac_data``
+     - 64 bits each, lane ``i`` in bits ``16i+15 .. 16i``
+     - 128 bits each
+   * - west pins (``wave_*``)
+     - 66, on M6, 4.34 to 30.34 um above the die's south edge
+     - 130
+   * - east pins (``dac_*``, ``dclk``, ``drst_n``)
+     - 67, on M6, in the same window
+     - 131
+   * - south pins (ADC, ``oclk``, ``orst_n``)
+     - 59, on M5, over the centre column
+     - 59
+   * - north pins (AHB, ``hclk``, ``hresetn``, scan)
+     - 130, on M5, over the centre column
+     - 130
+   * - supply pins
+     - ``VDD`` and ``VSS`` on M9
+     - the same
+
+Every other port, the register map of release 1.3 (``CLIP_HIGH`` and ``CLIP_LOW``
+included), the reset sequence, the clocks and the interface delays are as for the
+1.48 GHz part. Capture pairs at four lanes as the specification's Capture section gives
+it. ``CAP_OFFSET`` covers 8 to 191 samples (the same 48 dclk cycles), and an odd
+``ADC_PICK`` can need an offset one less than an even pick, so calibrate with the pick in
+use. The delay from the DAC through the ADC, outside the block, must fit in about
+15.5 ns, as on the eight-lane part.
+
+.. list-table:: dclk insertion delay of release 1.4 from the pin, functional mode
+   :header-rows: 1
+
+   * - Corner
+     - Mean
+     - Latest sink
+   * - SS
+     - 278.2 ps
+     - 296.4 ps
+   * - TT
+     - 204.9 ps
+     - 220.0 ps
+   * - FF
+     - 164.0 ps
+     - 177.6 ps
+
+The 16 scan chains were stitched for this layout: chains 0 to 12 hold 355 flops, chain 13
+352, and chains 14 and 15 241 each, with 7 lockup latches. Take the order and inversions
+from release 1.4's ``dpd_scan_chains.txt``. The layout holds 168 spare cells in eight
+groups (one below each lane's banks, two in the centre column above the accumulators,
+two beside the AHB pins), named ``spare_GROUP_FUNCTION_N`` and tied low by group.
+
+``make LEVEL=lane4 views`` writes release 1.4's views under ``build/lane4/views/``.
+
 Views
 -----
 
