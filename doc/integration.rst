@@ -197,7 +197,8 @@ use. The delay from the DAC through the ADC, outside the block, must fit in abou
      - 164.0 ps
      - 177.6 ps
 
-The 16 scan chains were stitched for this layout: chains 0 to 12 hold 355 flops, chain 13
+These are the own clock tree check's figures on the layout built by commit e975910. The
+16 scan chains were stitched for this layout: chains 0 to 12 hold 355 flops, chain 13
 352, and chains 14 and 15 241 each, with 7 lockup latches. Take the order and inversions
 from release 1.4's ``dpd_scan_chains.txt``. The layout holds 168 spare cells in eight
 groups (one below each lane's banks, two in the centre column above the accumulators,
