@@ -459,7 +459,8 @@ access and most vias, and a tenth on M5 to M7.
 Two macro rows need a core at least 2 x 42 + 2 x 0.27 + 8 um (the least band) = 92.5 um
 tall. At 8 lanes the 63% outline is taller than that. At 6 and 7 lanes the core is raised
 to that height and starts below 63%. Below 6 lanes, one row of back-to-back bank pairs
-along the north edge is used.
+along the north edge is used. The plan "Release 1.4: the four-lane derivative" (section
+"Floorplan") derives that floorplan at four lanes, with its outline, columns and pins.
 
 Budgets
 -------
