@@ -320,3 +320,13 @@ standard-cell area with fill left out.
      - 0
      - 4,583
      - :doc:`four_lane`
+   * - releases 1.0 to 1.4
+     - 585d32c, clean checkout
+     - make signoff: SIGNOFF PASS on all five levels
+     - +23.9 (sign-off, 1.4)
+     - 0
+     - +13.5 (sign-off, 1.4)
+     - 0
+     - 0
+     - 4,583
+     - :doc:`four_lane`

@@ -174,6 +174,32 @@ The drop is higher than on the eight-lane part, as the plan expected, and its wo
 lies at lane 0's odd bank in the north row, where the back-to-back pairs put 1.5 times the
 macro load per unit length. The idle ratio of 4.7% lies under the plan's bound of 5.1%.
 
+Clean build
+-----------
+
+A clean checkout of commit 585d32c, with its build folder empty and HOME unset, ran ``make
+signoff`` in 7,154 s (exit 0). It rebuilt all five releases, kept the final DEFs of releases 1.0 to
+1.3 and rebuilt release 1.4 to the layout above:
+
+.. code-block:: text
+
+   45ce791b3f6148ae  build/flow/final.def
+   153303742601bf70  build/eco1/final.def
+   84479c973804209a  build/grade1600/final.def
+   ffaefd53ce0f1047  build/eco2/final.def
+   a6c7b32a44a5374e  build/lane4/final.def
+   SIGNOFF PASS dpd_4lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   idle_power: pass  ratio  idle 1.285 mW is 4.7% of full-load 27.227 mW of standard-cell power at TT (limit 15%)
+   own_checks: all passed
+   check_floorplan: all passed, 0 open
+   check_views: all passed
+
+The other four gave SIGNOFF PASS with their figures of record (``dpd`` 28 passed,
+``dpd_eco1`` 29, ``dpd_1600`` 28, ``dpd_1600_eco2`` 29). A clean checkout of the same commit
+ran ``.ci/run`` with HOME unset: 29 of 29 steps passed in 1,363 s, the derivative's seven steps
+among them (bench 89 s, mutants 209 s, coverage 127 s, routing 94 s, early sign-off 56 s,
+floorplan check 7 s, equivalence 105 s).
+
 Not run or not checked
 ----------------------
 
