@@ -195,6 +195,8 @@ set_dont_touch [get_nets [concat dclk dclk_trunk_* [$dclk_mux_net getName]]]
 
 # Take the macro clock pins off their nets
 # The tree builder would put the macros on a tree of their own, apart from the registers that feed them.
+# Where a clock gate of its own drives a macro pin, the gate's clock pin is held back instead, and the
+# gate later stands beside the macro in place of a buffer.
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -202,8 +204,20 @@ foreach inst [$block getInsts] {
   }
   foreach pin $macro_clock_pins {
     set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend macro_pins [list $iterm [$iterm getNet]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] &&
+        [llength [loads_of [$iterm getNet]]] == 1} {
+      set gate [$driver getInst]
+      set gate_clock [$gate findITerm CLK]
+      lappend macro_pins [list $gate_clock [$gate_clock getNet] $iterm]
+      $gate setDoNotTouch false
+      $gate_clock disconnect
+      $gate setDoNotTouch true
+    } else {
+      lappend macro_pins [list $iterm [$iterm getNet] $iterm]
       $iterm disconnect
     }
   }
@@ -222,9 +236,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # the edges of a shared leaf.
 set macro_buffer_master [$db findMaster $macro_clock_buffer]
 set macro_buffers 0
+set macro_gates 0
 foreach entry $macro_pins {
-  lassign $entry iterm root
-  set macro [$iterm getInst]
+  lassign $entry iterm root macro_pin
+  set macro [$macro_pin getInst]
   set leaves {}
   set pending [list $root]
   while {[llength $pending]} {
@@ -243,7 +258,7 @@ foreach entry $macro_pins {
       lappend leaves $net
     }
   }
-  lassign [centre [$iterm getBBox]] pin_x pin_y
+  lassign [centre [$macro_pin getBBox]] pin_x pin_y
   set best ""
   set best_distance 0
   foreach net $leaves {
@@ -258,6 +273,17 @@ foreach entry $macro_pins {
     error "cts: no register leaf under [$root getName] for [$macro getName]"
   }
   set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  if {$iterm ne $macro_pin} {
+    set gate [$iterm getInst]
+    $gate setDoNotTouch false
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    $iterm connect $feed
+    $gate setDoNotTouch true
+    incr macro_gates
+    puts "cts: [$macro getName]/[[$macro_pin getMTerm] getName] gated by [$gate getName] from [$feed getName] beside [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+    continue
+  }
   set name macro_clock_$macro_buffers
   set buffer [odb::dbInst_create $block $macro_buffer_master $name]
   $buffer setLocation $pin_x $pin_y
