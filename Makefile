@@ -10,7 +10,8 @@ include tools/tools.mk
 # LEVEL=eco1 builds the ECO of release 1.1 on the routed database of release 1.0, from a patched copy of
 # the sources, in a build folder of its own. LEVEL=grade1600 builds the 1.6 GHz grade (release 1.2), and
 # LEVEL=eco2 its metal-only ECO (release 1.3) on the grade's routed database. LEVEL=lane4 builds the four-lane
-# derivative (release 1.4) on an outline of its own.
+# derivative (release 1.4) on an outline of its own, and LEVEL=lp the low-power implementation of release 1.1's
+# function (release 1.5) on release 1.0's outline and pins.
 LEVEL ?= base
 ifeq ($(LEVEL),eco1)
 FLOW_DIR := build/eco1
@@ -57,8 +58,19 @@ CHECKS_DIR := $(FLOW_DIR)/checks
 EQ_DIR := $(FLOW_DIR)/eq
 export DESIGN_JSON := lane4/design.json
 XCHECK_BENCH := $(FLOW_DIR)/src/tb/dpd_xcheck_tb.sv
+else ifeq ($(LEVEL),lp)
+FLOW_DIR := build/lp
+RTL_FILES := $(patsubst %,$(FLOW_DIR)/src/%,$(sort $(wildcard rtl/*.sv)))
+LEVEL_SETTINGS := lp/settings.tcl
+SIGNOFF_CONFIG := signoff/dpd_lp.toml
+SIGNOFF_DIR := build/signoff/lp
+LAYOUT_PICTURE := doc/layout_lp.png
+CHECKS_DIR := $(FLOW_DIR)/checks
+EQ_DIR := $(FLOW_DIR)/eq
+export DESIGN_JSON := lp/design.json
+XCHECK_BENCH := $(FLOW_DIR)/src/tb/dpd_xcheck_tb.sv
 else ifneq ($(LEVEL),base)
-$(error LEVEL is base, eco1, grade1600, eco2 or lane4)
+$(error LEVEL is base, eco1, grade1600, eco2, lane4 or lp)
 endif
 
 # Physical flow
@@ -96,6 +108,9 @@ include grade1600/grade.mk
 endif
 ifeq ($(LEVEL),lane4)
 include lane4/lane4.mk
+endif
+ifeq ($(LEVEL),lp)
+include lp/lp.mk
 endif
 $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def &: $(FLOW_DIR)/synth.v $(FUNC_SDC) $(FLOW_SETTINGS) flow/floorplan.tcl
 	$(call run_layout,flow/floorplan.tcl) 2>&1 | tee $(FLOW_DIR)/floorplan.log
@@ -275,10 +290,35 @@ lane4_floorplan:
 lane4_equivalence: lane4_route
 	$(LANE4_MAKE) final equivalence
 
+# Release 1.5: release 1.1's function implemented again for lower power, on release 1.0's outline and pins
+LP_MAKE := $(MAKE) --no-print-directory LEVEL=lp
+.PHONY: lp_bench lp_mutants lp_coverage lp_route lp_early lp_floorplan lp_equivalence
+
+lp_bench:
+	$(LP_MAKE) bench
+
+lp_mutants:
+	$(LP_MAKE) mutants
+
+lp_coverage:
+	$(LP_MAKE) coverage
+
+lp_route: floorplan
+	$(LP_MAKE) route check_route
+
+lp_early: floorplan
+	$(LP_MAKE) early
+
+lp_floorplan: floorplan
+	$(LP_MAKE) check_floorplan check_floorplan_fault
+
+lp_equivalence: lp_route
+	$(LP_MAKE) final equivalence
+
 ci: bench mutants coverage place early check_floorplan check_floorplan_fault final check_route check_route_fault \
   equivalence eco1_bench eco1_route eco1_equivalence grade1600_bench grade1600_route grade1600_early \
   grade1600_equivalence eco2_bench eco2_route eco2_early eco2_equivalence lane4_bench lane4_mutants lane4_coverage \
-  lane4_route lane4_early lane4_floorplan lane4_equivalence
+  lane4_route lane4_early lane4_floorplan lane4_equivalence lp_bench lp_route lp_early lp_floorplan lp_equivalence
 
 # Whole sign-off of one level: the layout to GDS and views, the sign-off command, then the own checks, the
 # floorplan check and the views check
@@ -289,11 +329,11 @@ signoff_level: gds final views picture $(SIGNOFF_INPUTS)
 	exit $$status
 
 # Every level: release 1.0, then its ECO (release 1.1), then the 1.6 GHz grade (release 1.2) and its ECO
-# (release 1.3), then the four-lane derivative (release 1.4)
+# (release 1.3), then the four-lane derivative (release 1.4) and the low-power implementation (release 1.5)
 signoff:
 	status=0 ; $(MAKE) signoff_level || status=1 ; $(ECO_MAKE) signoff_level || status=1 ; \
 	$(GRADE_MAKE) signoff_level || status=1 ; $(ECO2_MAKE) signoff_level || status=1 ; \
-	$(LANE4_MAKE) signoff_level || status=1 ; exit $$status
+	$(LANE4_MAKE) signoff_level || status=1 ; $(LP_MAKE) signoff_level || status=1 ; exit $$status
 
 include scripts/checks.mk
 include tools/equiv.mk
