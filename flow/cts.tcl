@@ -274,8 +274,18 @@ foreach entry $macro_pins {
   }
   set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
   if {$iterm ne $macro_pin} {
+    # Feed a macro's gate one level higher and in the faster flavour, because it takes a buffer's place
+    # with about twice a buffer's delay at SS.
+    set upper [$feed getFirstOutput]
+    if {$upper ne "NULL" && [is_repeater [$upper getInst]]} {
+      set feed [[[$upper getInst] findITerm A] getNet]
+    }
     set gate [$iterm getInst]
     $gate setDoNotTouch false
+    set faster [$db findMaster [regsub {_[A-Z]+$} [[$gate getMaster] getName] _$clock_root_flavour]]
+    if {$faster ne "NULL"} {
+      $gate swapMaster $faster
+    }
     $gate setLocation $pin_x $pin_y
     $gate setPlacementStatus PLACED
     $iterm connect $feed
