@@ -347,6 +347,13 @@ falls. The logic behind a gate must accept that extra edge, and for this reason 
 shadow registers decode their own write. The FIFO write side takes one entry with its
 valid bit clear at that edge, which the alignment after an oclk reset absorbs.
 
+From release 1.5 the rule holds for the root gates, the table bus gate and the gate of the
+delay store's first row, whose registers are reset or are written in reset. The gates of the
+table and accumulator macros and of store rows 1 to 4 are not forced. The macros have no
+reset, and the store's rows hold data only: a row still unwritten after reset is read at the
+first four lane edges after exit, and stage 7 masks its read flag with the valid bit of stage 6,
+which is reset, so no correction and no clip event comes from it.
+
 The divider gate that makes fclk takes the same copy of ``drst``. It shuts one dclk
 edge after ``drst`` rises and opens on the first dclk edge after the copy falls, and the
 fclk domain leaves reset two fclk edges after that restart. The fitter gate is forced
@@ -542,3 +549,40 @@ Solve. A solve takes at most 23,556 fclk cycles, 29.4 us at 800 MHz.
 Power. Dynamic power scales with the clock, so the grade's full-load power is about
 1.6 / 1.48 times release 1.1's. The IR-drop analysis takes 3.25 mW per table macro and
 1.65 mW per accumulator macro, the estimates above scaled to 1.6 GHz.
+
+Low-power implementation
+------------------------
+
+Release 1.5 is release 1.1's function at 1.48 GHz on release 1.0's outline and pins, with
+clocks that run only where they do work. Nothing changes at the ports or registers, and the
+latency stays 11 cycles and fixed. The plan "Release 1.5: the 1.48 GHz part at lower power"
+gives the measures and their gains.
+
+.. list-table:: Gates added in release 1.5
+   :header-rows: 1
+
+   * - Gate
+     - Branch
+     - Enable
+   * - one per table bank, beside the macro
+     - the bank's clock pin, from the lane branch
+     - the bank's registered chip enable
+   * - two per accumulator, beside the macro
+     - the read and write clock pins, from the fitter branch
+     - the port's read or write enable
+   * - table bus gate, at the root
+     - the lanes' table bus input and write data registers
+     - an operation in flight, or the reset copy
+   * - five row gates, at the root
+     - one row of the sample delay store in every lane
+     - the lane gate's enable and the store's row pointer
+
+Stages 2 to 6 of the code, markers and read flag are a store of five rows in every lane. Each
+lane edge writes the row under a one-hot pointer, which advances on every lane edge, and stage
+7 takes that row's old content at the same edge, so a sample reaches stage 7 six lane edges
+after stage 1 as before. The pointer returns to a single row within five lane edges from any
+value that scan shift leaves.
+
+Every new gate is open while ``scan_en`` is high. The table bus registers and each store row
+are clock branches of their own for the scan chains, with lockup latches at each change of
+branch.
