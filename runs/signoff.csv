@@ -95,3 +95,22 @@ dpd_eco1,setup_slack_ns,0.012625
 dpd_eco1,synth_cells,40086
 dpd_eco1,timed_endpoints,44950
 dpd_eco1,wire_length_um,281608
+dpd_lp,bench_clip_event_hclk_cycles,4
+dpd_lp,bench_latency_cycles,11
+dpd_lp,bench_power_from_ns,8797
+dpd_lp,bench_power_to_ns,10825
+dpd_lp,bench_samples_per_cycle,8
+dpd_lp,cell_area_um2,7240.56
+dpd_lp,core_area_um2,20211.9
+dpd_lp,die_area_um2,20879.1
+dpd_lp,excepted_endpoints,646
+dpd_lp,exceptions,21
+dpd_lp,hold_slack_ns,0.01147
+dpd_lp,latency_spread_cycles,0
+dpd_lp,max_delays_ns,5.7163
+dpd_lp,period_ns,0.6757
+dpd_lp,power_mw,106.155
+dpd_lp,setup_slack_ns,0.016551
+dpd_lp,synth_cells,39429
+dpd_lp,timed_endpoints,45077
+dpd_lp,wire_length_um,290727
