@@ -544,3 +544,147 @@ samples. Row L10 was found while the RTL change was written.
        design change
      - no run produces it: the bench commits offsets while ``CAP_STALE`` is set, when no
        pair is used in that cycle either
+
+Review of release 1.5
+---------------------
+
+The plan of release 1.5 (release 1.1 implemented again with clock gates on the macros, the table
+bus registers and a five-row sample delay store) was reviewed with the requirements, the
+specification, the interface, the plan and the power breakdown of release 1.1. The patched RTL was
+worked edge by edge through a table write and read, a launch during ``drst``, reset entry and exit
+with the lane gate open and closed, the gate closing and opening between words, ``wave_hold``
+edges, the fitter's clear, accumulate, solve and apply, and scan entry and exit. The enables were
+timed on the routed database at SS and FF, and the figures of the level's first sign-off run were
+read. The RTL keeps release 1.1's function in every case worked. The faults are in the clock
+tree, in what the power goal measures, in the store's pointer and in the specification's reset rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Own check ``clock_tree`` fails: dclk skew at SS is 61.2 ps (limit 60), from
+       ``u_lane[5].u_lane/bus_wdata_s1[31]`` (bus branch, 296.2 ps) to
+       ``u_lane[3].u_lane/u_even/u_ram/clk`` (357.4 ps). The plan expects a bank gate to clock
+       its macro a few picoseconds later than release 1.0's BUFx16f. At SS the ICGx4 takes
+       73 to 83 ps from CLK (252.3:299.0 ps) to GCLK (325.6:382.3 ps), and this gate stands
+       17.0 um from its feed net. Every macro pin now arrives about 50 ps after the mean
+       register, and hold cells rose from 2,988 (3.47%) to 4,173 (4.62% of cell area).
+     - serious
+     - each macro gate is fed from the net one level above the leaf feed and takes the LVT
+       flavour of the root cells (commit 8819248); the plan gives the gate's measured delay
+     - own check ``clock_tree`` on release 1.5's layout
+   * - P2
+     - The goal is met through the start-up share of the workload run. Sign-off gives
+       ``power_mw`` 105.71 (goal 152.0), and about 50 mW of the gain is bank clocks during
+       the table load under ``wave_hold``, which is 81% of the run. In the sustained window
+       every sample reads both banks, so the banks are clocked on every edge as before, and
+       ``idle_power`` measures 45.25 mW of standard-cell power there against 48.67 mW,
+       7% back where the goal's note in the limits asks for about 17%. With the 54 mW of macro
+       estimates the window draws about 178 mW. The same run with a window of 40,000 cycles
+       instead of 3,000 changes no function and gives about (89 x 8.8 + 178 x 27.0) / 35.8
+       = 156 mW, over the goal (estimate from the run's two measured figures).
+     - moderate
+     - the plan and the README say that the goal is met on the whole-run figure and give
+       the figures of the sustained window beside it; the locked goal is not changed here
+     - sign-off ``power`` (whole run) only. Not covered at full load. A goal on the window
+       figure would cover it.
+   * - P3
+     - ``row_sel`` is a one-hot ring that does not recover. After a scan shift that is left
+       without a ``drst`` (the specification's scan exit asks for none), ``row_sel`` = 00000
+       freezes the store, and every word leaves with code 0, markers 0 and no correction.
+       With 00011, rows 0 and 1 are ORed into stage 7. Release 1.1's shift stages flushed
+       themselves within eight lane edges.
+     - minor
+     - the ring recovers: ``row_sel <= {row_sel[3:0], ~|row_sel[3:0]}`` returns to one row
+       within five lane edges (commit 48bf6f1)
+     - not covered by a run. The ``scan_shift`` simulation followed by traffic without a
+       reset would cover it.
+   * - P4
+     - The specification's rule that every clock gate is forced open while its domain is in
+       reset (Resets), and reset entry edge 2 in the interface, no longer hold. Row gates 1
+       to 4, the 16 bank gates and the 8 accumulator gates pass no edge during ``drst``. Rows
+       1 to 4 keep their pre-reset samples, read flag included, and stage 7 reads them at
+       the first four lane edges after exit. Only the ``valid[6]`` mask keeps them from
+       ``rd_s8`` and the clip flag. The specification's clock table still puts the banks on
+       the lane branch.
+     - minor
+     - the specification (Resets) names the gates that reset forces and says that the store
+       rows and macros are not reset, and its clock table gains the new gates. The mask stays,
+       since it is needed.
+     - bench ``+test=resets`` and ``+test=reset_lengths`` (mid-traffic ``drst``, pass). The
+       rule's text is checked by no run.
+   * - P5
+     - Steady full-load gains: the built tree has 773 clock buffers against release 1.0's 526
+       (lane branch 375, five row branches 136 for 680 sinks, bus branch 70). Even so, the
+       window of sustained traffic measures clock 6.14 mW (release 1.1: 6.91), sequential
+       19.96 (22.46) and combinational 19.16 (19.30), which is 3.42 mW back against the
+       plan's 3.8 mW.
+     - no fault
+     - none needed. The plan's table of gains should give the measured figures.
+     - own check ``idle_power`` (workload window)
+   * - P6
+     - Latency with the store: a word in S1 after lane edge E1 is written to row k at E2
+       (``row_sel`` = k) and taken by stage 7 at E7, when the pointer returns to k. That is
+       six lane edges after S1, as ``code[7]`` in release 1.1, and it holds when the lane gate
+       closes between words, because the pointer and the rows see only lane edges.
+     - no fault
+     - none needed
+     - bench ``+test=workload`` (latency 11, spread 0), sign-off goals
+   * - P7
+     - Bus gate at the first and last cycles: the launch at E0 sets ``bus_valid`` and
+       ``state`` = Flight together, so ``u_bus_gate`` passes E1 to E5. E1 takes the new fields
+       with ``bus_valid`` high, E2 takes ``bus_valid`` low and ``wdata`` from
+       ``bus_wdata_s1``, and the macro writes at E3. Fields change only at a launch. A launch
+       during ``drst`` (state held Idle) comes at exit edge 2 at the latest, and forced edge 3
+       takes it.
+     - no fault
+     - none needed. Edges E3 to E5 are passed without need (a gate on ``age`` < 2 would save
+       them).
+     - bench ``+test=table``, ``+test=fitter``, ``+test=resets`` (table crossings)
+   * - P8
+     - Enable setup at SS on the routed database (SS SPEF, 20 ps uncertainty, no derate):
+       bus gate 235.2 ps, row gates 133.7 ps (worst from ``u_bus/state[1]`` through
+       ``lane_open``), lane gate 136.2 ps, bank gates 148.0 ps, accumulator gates 203.5 ps.
+       Hold at FF is at least 117.0 ps. A 5% derate on about 500 ps of clock and data costs
+       about 40 ps.
+     - no fault
+     - none needed
+     - sign-off ``slack`` (func SS with 5% OCV, pass)
+   * - P9
+     - Scan: chain 9 goes from the lane branch to bus, row 0, row 1 and row 2, and chain 10 from
+       row 2 to rows 3 and 4 and then cap, with a lockup latch at each change (13 in all).
+       Each change jumps from the east end of one serpentine to the west end of the next
+       (about 200 um of scan wire), which is harmless at 100 MHz.
+     - no fault
+     - none needed
+     - sign-off ``slack`` (shift FF hold), own check ``scan_shift``
+   * - P10
+     - Equivalence: the job needs only the clock ports (dclk, oclk, hclk, sclk) and
+       ``scan_en`` = ``scan_mode`` = 0, since the new gates are ICG cells in both designs, and
+       the lockup latches feed only SI pins. ``tools/equiv_job.tcl`` reads the top
+       ``design.json`` rather than ``lp/design.json``. The clock lists are the same, so the
+       result stands.
+     - no fault
+     - none needed
+     - sign-off ``equiv`` (6 of 6), ``rtl`` (7 of 7), ``structure`` (13 listed latches)
+   * - P11
+     - Macro read data after a gated edge: both models change ``rd_out`` and ``rdata_out``
+       only on an edge with ``ce`` or ``ren``, and the gates remove only edges without it. The
+       lanes zero the corners when neither pick is set, and the fitter's solve and apply
+       read ``ram_rdata`` held from the last enabled read, as in release 1.1.
+     - no fault
+     - none needed
+     - bench ``+test=fitter``, ``+test=energy``, ``+test=table``
+   * - P12
+     - Idle ratio: idle standard-cell power stays at 1.489 mW (release 1.0: 1.494), and the
+       full-load figure falls to 45.25 mW, so the ratio rises from 3.1% to 3.3%, far under
+       15%.
+     - no fault
+     - none needed
+     - own check ``idle_power``
