@@ -31,7 +31,7 @@ points decide the measures:
   banks draw 63.6 mW of the figure in this way, the accumulators 3.3 mW.
 - The standard cells draw 36.7 mW over the whole run and 48.7 mW in the run's window of
   sustained traffic, where every sample reads both banks. Lane flops are the largest share
-  (16.5 mW over the run), then the lanes' combinational logic (9.7 mW) and the clock tree
+  (16.1 mW over the run), then the lanes' combinational logic (9.7 mW) and the clock tree
   (6.0 mW).
 - Lane 0 draws no more than the other lanes, and the table bus logic draws 0.2 mW.
 
@@ -48,31 +48,36 @@ Measures
 
    * - Measure
      - What it stops
-     - Expected gain, sign-off figure
-     - Expected gain, steady full load
+     - Sign-off figure, expected / measured
+     - Sustained traffic, expected / measured
    * - Bank clock gates
      - the clock of a table bank in a cycle without a read or write
-     - 50 mW
-     - none
+     - 50 / 50.5 mW
+     - none / none
    * - Accumulator port gates
      - the read and write clocks of an accumulator in a cycle without a read or write
-     - 0.8 mW
-     - 0.3 mW
+     - 0.8 / 0.78 mW
+     - 0.3 / 3.25 mW
    * - Table bus register gate
      - 75 flops per lane that hold their value while no table operation is in flight
-     - 1.0 mW
-     - 1.0 mW
+     - 1.0 / 0.82 mW
+     - 1.0 / 1.08 mW
    * - Sample delay store
      - four of every five clocks of the 85 flops per lane that carry code, markers and the
        read flag through stages 2 to 6
-     - 1.5 mW
-     - 1.5 mW
+     - 1.5 / 1.34 mW
+     - 1.5 / 1.35 mW
    * - Clock tree
      - the leaf buffers and nets of the gated groups, about 1,300 sinks
-     - 0.8 mW
-     - 1.0 mW
+     - 0.8 / 0.72 mW
+     - 1.0 / 0.93 mW
 
-The measured gains are in the run record "Release 1.5" and in the README.
+The measured gains come from the run record "Release 1.5", which compares the two releases'
+per-instance power over the whole workload run (sign-off) and over the window of sustained
+traffic (the own check's dump). In all, the sign-off figure fell from 160.19 to 106.16 mW,
+and the window's total from 184.9 to 178.5 mW (standard cells 48.67 to 45.57 mW). The goal of
+152.0 mW is met on the sign-off figure. Under sustained traffic alone, the release gives
+6.35 mW back, less than the 8.2 mW by which the goal lies under release 1.1's figure.
 
 Measures weighed and not taken:
 
@@ -156,19 +161,25 @@ Budgets that move
 -----------------
 
 - Setup. No downsizing stage is run, so setup moves only with the new layout. The store's read
-  mux adds a 5:1 AND-OR ahead of stage 7, which has a stage of transport only.
-- Hold. A bank gate puts an ICGx4 where release 1.0 had a BUFx16f, so a macro is clocked a few
-  picoseconds later than before, and its inputs need that much more hold. The new branches
-  join the 2:1 paths of the lanes and the table bus, closed at FF as before.
-- Idle. The idle ratio is taken against the full-load standard-cell power, which falls by the
-  steady gains above. Idle power itself does not change, since the lane gate is closed when
-  idle, so the ratio rises by about a tenth of itself.
-- IR drop. The bank gates lower the average current by the banks' idle clock energy. The
-  static analysis uses the specification's macro estimates, which do not change.
+  mux adds a 5:1 AND-OR ahead of stage 7's registers, on a path that held only a wire before.
+  Sign-off reads +16.6 ps at SS (release 1.1: +12.6 ps).
+- Hold and skew. An RVT ICGx4 takes 73 to 83 ps at SS, about twice a macro clock buffer's
+  delay. Fed from the net above the leaf, as the buffer was, it put the bank clock pins about
+  50 ps after the mean register (skew 61.2 ps, hold cells 4.62%). Each macro gate is therefore
+  fed one level higher and in the LVT flavour of the root cells, which puts the bank pins 14 ps
+  after the mean at SS (skew 29.0 ps, hold cells 3.40%). The new branches join the 2:1 paths
+  of the lanes and the table bus, closed at FF as before.
+- Idle. The idle ratio is taken against the full-load standard-cell power, which falls with
+  the gains under sustained traffic. Idle power itself does not change, since the lane gate is
+  closed when idle, so the ratio rises from 3.1% to 3.3%.
+- IR drop. The worst rail's static drop fell from 2.23% to 1.60%, as the banks draw less
+  current over the workload run.
 
 RTL freeze
 ----------
 
 The release's RTL, ``lp/rtl.patch`` of commit 836f51b on release 1.1's sources, was frozen
-after its first full pass. A later change to it needs a reason from a report, a review or a
-failing test, and a row in the review table.
+after its first full pass. It changed once since, for review row P3: the store's row pointer
+returns to a single row from any value that scan shift leaves (commit 48bf6f1). A later
+change needs a reason from a report, a review or a failing test, and a row in the review
+table.

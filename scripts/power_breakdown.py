@@ -78,17 +78,17 @@ def unit_of_name(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--instances", required=True, help="sign-off power/instances.tsv")
-    parser.add_argument("--report", required=True, help="sign-off report.json")
+    parser.add_argument("--report", help="sign-off report.json; without it only the tables of the instances are printed")
     parser.add_argument("--def", dest="def_path", required=True, help="the layout that sign-off read")
     parser.add_argument("--title", default="")
     args = parser.parse_args()
 
     # Read the sign-off figures
-    figures = json.load(open(args.report))["figures"]
     needed = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
               "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
+    figures = json.load(open(args.report))["figures"] if args.report else {}
     missing = [key for key in needed if key not in figures]
-    if missing:
+    if args.report and missing:
         sys.exit(f"power_breakdown: report has no {', '.join(missing)}")
 
     # Read the instance table
@@ -114,19 +114,21 @@ def main():
     # Give top-level cells the unit of the cells that they connect to
     units = {name: unit_of_name(name) for name, _, _ in rows}
     neighbours = read_def_nets(args.def_path)
+    # Each round votes from the previous round's units alone, and a tie goes to the first unit by name, so
+    # that the result does not depend on the order of the names.
     for _ in range(8):
-        changed = 0
-        for name in units:
+        updates = {}
+        for name in sorted(units):
             if units[name] is not None:
                 continue
             votes = collections.Counter(units[other] for other in neighbours.get(name, ())
                                         if units.get(other) is not None and not units[other].endswith("macros")
                                         and units[other] != "table banks")
             if votes:
-                units[name] = votes.most_common(1)[0][0]
-                changed += 1
-        if not changed:
+                updates[name] = min(votes.items(), key=lambda item: (-item[1], item[0]))[0]
+        if not updates:
             break
+        units.update(updates)
     for name in units:
         if units[name] is None:
             units[name] = "input and output registers" if re.match(r"^(s\d|dac_|valid_pipe|last_)", name) \
@@ -146,7 +148,7 @@ def main():
         if units[name].startswith("lane "):
             lane_logic[cell_class(name, master)] += total
     library_total = sum(values[3] for _, _, values in rows)
-    estimate = figures["power_mw"] - library_total
+    total = figures.get("power_mw", library_total)
 
     # Print the tables
     def table(title, entries, order):
@@ -154,20 +156,24 @@ def main():
         print(".. list-table::\n   :header-rows: 1\n")
         print("   * - Group\n     - Cells\n     - Internal (mW)\n     - Switching (mW)\n     - Total (mW)\n     - Share")
         for key in order:
-            count, internal, switching, total = entries[key]
-            print(f"   * - {key}\n     - {count}\n     - {internal:.2f}\n     - {switching:.2f}\n     - {total:.2f}"
-                  f"\n     - {100 * total / figures['power_mw']:.1f}%")
+            count, internal, switching, group_total = entries[key]
+            print(f"   * - {key}\n     - {count}\n     - {internal:.2f}\n     - {switching:.2f}\n     - {group_total:.2f}"
+                  f"\n     - {100 * group_total / grand_total:.1f}%")
         print()
 
     if args.title:
         print(f"{args.title}\n{'~' * len(args.title)}\n")
-    print(".. list-table::\n   :header-rows: 1\n")
-    print("   * - Sign-off figure\n     - mW")
-    for key in needed:
-        print(f"   * - {key}\n     - {figures[key]:.2f}")
-    print(f"   * - macro estimates added by sign-off\n     - {estimate:.2f}")
-    print()
+    if figures:
+        print(".. list-table::\n   :header-rows: 1\n")
+        print("   * - Sign-off figure\n     - mW")
+        for key in needed:
+            print(f"   * - {key}\n     - {figures[key]:.2f}")
+        print(f"   * - macro estimates added by sign-off\n     - {total - library_total:.2f}")
+        print()
+    else:
+        print(f"Total of the instances: {library_total:.2f} mW\n")
     unit_order = sorted(by_unit, key=lambda key: -by_unit[key][3])
+    grand_total = total
     table("By unit (macros apart; the sign-off total adds the macro estimates to these)", by_unit, unit_order)
     class_order = sorted(by_class, key=lambda key: -by_class[key][3])
     table("By cell class", by_class, class_order)
