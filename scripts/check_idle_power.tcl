@@ -14,21 +14,6 @@ require_file activity/workload $workload_activity
 read_layout [input_path DEF $build_dir/final.def]
 read_corner $corner $sdc $spef
 
-# Annotate one net from the dump
-# Each net's transition density (per second) and duty go to every pin on it, the macros' included.
-proc net_activity {name density duty} {
-  global annotated missing
-  set net [get_nets -quiet $name]
-  if {[llength $net] != 1} {
-    incr missing
-    return
-  }
-  foreach pin [get_pins -quiet -of_objects $net] {
-    sta::set_power_pin_activity $pin $density $duty
-  }
-  incr annotated
-}
-
 # Power of one run
 # Standard-cell power is the total less the macros and pads. design_power gives internal, switching, leakage
 # and total for the design, then for the sequential, combinational, clock, macro and pad groups.

@@ -105,6 +105,21 @@ proc read_corner {corner sdc spef} {
   report_parasitic_annotation
 }
 
+# Annotate one net from a dump of the own power checks
+# Each net's transition density (per second) and duty go to every pin on it, the macros' included.
+proc net_activity {name density duty} {
+  global annotated missing
+  set net [get_nets -quiet $name]
+  if {[llength $net] != 1} {
+    incr missing
+    return
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    sta::set_power_pin_activity $pin $density $duty
+  }
+  incr annotated
+}
+
 # Sort instances into logic cells, physical-only cells and macros
 # Taps, fill and decap carry no logic, so the area shares count logic cells alone.
 proc logic_cell {inst} {

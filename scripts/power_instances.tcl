@@ -11,25 +11,12 @@ require_file activity $activity
 read_layout [input_path DEF $build_dir/final.def]
 read_corner TT $func_sdc $spef
 
-# Give each net of the dump its density and duty
-# The dump names nets, so every pin on a net takes the net's figures.
-set found 0
-set lost 0
-proc net_activity {name density duty} {
-  global found lost
-  set net [get_nets -quiet $name]
-  if {[llength $net] != 1} {
-    incr lost
-    return
-  }
-  foreach pin [get_pins -quiet -of_objects $net] {
-    sta::set_power_pin_activity $pin $density $duty
-  }
-  incr found
-}
+# Read the dump
+set annotated 0
+set missing 0
 say "reading [file tail $activity]"
 source $activity
-judge activity [expr {$found > 0 && $lost == 0}] "$found nets annotated, $lost names of the dump not found"
+judge activity [expr {$annotated > 0 && $missing == 0}] "$annotated nets annotated, $missing names of the dump not found"
 
 # Write one line per instance
 set table [open $table_path w]
