@@ -206,6 +206,70 @@ two beside the AHB pins), named ``spare_GROUP_FUNCTION_N`` and tied low by group
 
 ``make LEVEL=lane4 views`` writes release 1.4's views under ``build/lane4/views/``.
 
+The low-power part (release 1.5)
+--------------------------------
+
+Release 1.5 is release 1.1's function implemented again with clock gates on the macros, on
+the lanes' table bus registers and on a five-row store that carries each sample from stage 2
+to stage 6. It replaces release 1.1 in the chip as it stands: the outline, every pin
+position and the pin order are those of release 1.0, and its ``dpd.lef`` is the same file
+(an empty ``diff`` against release 1.0's). The ports, the register map (without the
+``CLIP_HIGH`` and ``CLIP_LOW`` bits of release 1.3), the latency of 11 cycles, the reset
+sequence in cycles, the clocks and the interface delays are those of release 1.1, and its
+timing views have the same pins and arcs.
+
+Software cannot tell the two apart: ``ID`` reads 0x5A440801 on both. Tell them apart by the
+delivered views. Release 1.5's netlist holds a clock gate beside every macro
+(``u_lane[i].u_lane/u_even/u_gate/u_icg``, ``u_fitter/u_acc_k/u_read_gate/u_icg``) and the
+delay store's rows (``u_lane[i].u_lane/u_row[k].value``), where release 1.1's holds
+``u_lane[i].u_lane/code[k]`` registers. Keep its views together: its Liberty (SS, TT and FF),
+netlist, SPEF, GDS, constraints and scan chain list.
+
+What you change for release 1.5:
+
+- the views, all of them, since the layout was built again;
+- the dclk insertion delay that the sequencer's and the DAC's clocks are balanced to:
+
+.. list-table:: dclk insertion delay of release 1.5 from the pin, functional mode
+   :header-rows: 1
+
+   * - Corner
+     - Mean
+     - Latest sink
+   * - SS
+     - 307.6 ps
+     - 321.9 ps
+   * - TT
+     - 226.6 ps
+     - 238.7 ps
+   * - FF
+     - 181.3 ps
+     - 192.6 ps
+
+- the scan patterns: the 16 chains were stitched for this layout (thirteen of 579 flops, one
+  of 574 and two of 236, with 13 lockup latches, where the table bus registers and each store
+  row form branches of their own); take the order and inversions from release 1.5's
+  ``dpd_scan_chains.txt``. The store's row pointer finds a single row again within five lane
+  edges after scan shift, so no reset is needed between scan and traffic for the store; the
+  reset sequence of the Bring-up section still applies.
+
+These are the own clock tree check's figures on the layout of the second full pass of
+``runs/low_power.rst``. The layout holds 232 spare cells and tie cells in 12 groups (one in the
+band of each lane, two in the centre column, two beside the AHB pins), with the mix of release
+1.4: buffers, an XNOR, an XOR and a five-input OR in every group, and flops in every group,
+six in the centre and five by the AHB pins. They are named ``spare_GROUP_FUNCTION_N`` and tied
+low by group.
+
+Power. The sign-off figure on the sustained workload run at TT is 106.2 mW (release 1.1:
+160.2 mW), with the specification's macro estimates. That run spends four fifths of its time
+in start-up with the table being loaded under ``wave_hold``, where the table banks are now
+clocked only when accessed. Under sustained traffic, where every sample reads both banks,
+release 1.5 draws 6.35 mW less than release 1.1 by the same views (178.5 mW against 184.9 mW
+with the estimates; standard cells 45.6 mW against 48.7 mW). Budget the chassis with the
+sustained figure.
+
+``make LEVEL=lp views`` writes release 1.5's views under ``build/lp/views/``.
+
 Views
 -----
 

@@ -330,3 +330,23 @@ standard-cell area with fill left out.
      - 0
      - 4,583
      - :doc:`four_lane`
+   * - low power, first full pass
+     - 07c688e
+     - sign-off, SIGNOFF FAIL on record alone; own check clock_tree FAIL (dclk skew 61.2 ps)
+     - +25.0 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0
+     - 7,322
+     - :doc:`low_power`
+   * - low power, second full pass
+     - 8819248 (layout), 688a80f (record)
+     - sign-off with --record, SIGNOFF PASS; every own check, floorplan and views check pass
+     - +16.6 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 0
+     - 0
+     - 7,241
+     - :doc:`low_power`
