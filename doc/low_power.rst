@@ -13,8 +13,8 @@ them, and two groups of lane registers that either hold their value or only carr
 on are clocked only when they take a new value. The layout is implemented again from
 synthesis with these gates, on release 1.0's floorplan.
 
-The goal is the total power of the sustained workload at TT, as sign-off measures it, at
-most 152.0 mW against release 1.1's 160.19 mW. Every other target of the specification holds
+The goal is the total power at TT of the bench's sustained workload run, as sign-off measures
+it over the whole run, at most 152.0 mW against release 1.1's 160.19 mW. Every other target of the specification holds
 unchanged.
 
 Where the power is
