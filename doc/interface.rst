@@ -406,7 +406,9 @@ counts from the next edge.
   and ``dac_data`` zero after this edge.
 - Edge 2: the domain's clock gates are forced open, and the registers behind them are
   reset from here on. For ``drst_n``, the divider is shut from this edge, so fclk rises at
-  most once more, on edge 1 if that is an fclk edge, and then stays low.
+  most once more, on edge 1 if that is an fclk edge, and then stays low. In release 1.5
+  the gates of the macros and of the delay store's rows 1 to 4 are not forced, because
+  nothing behind them takes a reset (specification, "Resets").
 
 Reset exit. Count rising edges of the domain's clock from the rise of its reset pin in
 the same way. The sequence is the same for every reset, and ``drst_n`` adds the restart
