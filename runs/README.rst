@@ -350,3 +350,13 @@ standard-cell area with fill left out.
      - 0
      - 7,241
      - :doc:`low_power`
+   * - releases 1.0 to 1.5
+     - a14002a, clean checkout
+     - make signoff: SIGNOFF PASS on all six levels
+     - +16.6 (sign-off, 1.5)
+     - 0
+     - +11.5 (sign-off, 1.5)
+     - 0
+     - 0
+     - 7,241
+     - :doc:`low_power`

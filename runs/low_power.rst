@@ -119,6 +119,25 @@ to 3,014, about release 1.1's count.
      - 29 of 30
      - 29 of 30
 
+Clean run
+---------
+
+A clean checkout of commit a14002a, with its build folder empty and HOME unset, ran ``make
+signoff`` in 152 minutes (exit 0), with SIGNOFF PASS on all six configurations and every own
+check, the floorplan check and the views check passing on each. Release 1.5's final DEF came out
+equal to the layout of the second full pass (sha256 6fc65de5...), as it did in a clean checkout's
+run of the release's CI steps, and the five earlier final DEFs kept their hashes:
+
+.. code-block:: text
+
+   45ce791b3f6148ae build/flow/final.def
+   153303742601bf70 build/eco1/final.def
+   84479c973804209a build/grade1600/final.def
+   ffaefd53ce0f1047 build/eco2/final.def
+   a6c7b32a44a5374e build/lane4/final.def
+   6fc65de515bc13b8 build/lp/final.def
+   SIGNOFF PASS dpd_lp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Measures and their gains
 ------------------------
 
