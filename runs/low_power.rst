@@ -138,6 +138,10 @@ run of the release's CI steps, and the five earlier final DEFs kept their hashes
    6fc65de515bc13b8 build/lp/final.def
    SIGNOFF PASS dpd_lp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+A clean checkout of commit 2244828 (documents only after a14002a) ran ``.ci/run`` with HOME
+unset: 34 of 34 steps passed in 21 minutes, with release 1.5's group (bench 93 s, routing 104 s,
+early sign-off 68 s, floorplan check 10 s, equivalence 79 s) beside the ECO's and the grade's.
+
 Measures and their gains
 ------------------------
 
