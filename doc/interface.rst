@@ -182,8 +182,9 @@ Register map
      - ``EVENTS``
      - RW1C
      - 0 ``CAP_REALIGNED`` (0), 1 ``DRST_SEEN`` (1), 2 ``BLOCK_DONE`` (0),
-       3 ``CODE_CLIPPED`` (0), 4 ``CLIP_HIGH`` (0), 5 ``CLIP_LOW`` (0); bits 4 and 5 exist
-       in releases 1.3 and 1.4 and read as zero in the others
+       3 ``CODE_CLIPPED`` (0), 4 ``CLIP_HIGH`` (0), 5 ``CLIP_LOW`` (0), 6 ``TABLE_PARITY`` (0);
+       bits 4 and 5 exist in releases 1.3 and 1.4 and read as zero in the others, bit 6 exists
+       in release 1.7 and reads as zero in the others
    * - 0x020
      - ``BLOCKS``
      - RO
@@ -192,12 +193,21 @@ Register map
      - ``SNAP``
      - RW
      - write: arm; read: 31 ``SNAP_VALID``, 27:14 paired current code, 13:0 ADC sample
+   * - 0x028
+     - ``TBLTEST``
+     - RW
+     - 0 ``PARITY_INVERT`` (0); release 1.7 only
+   * - 0x02C
+     - ``PARITYLOC``
+     - RO
+     - 1:0 ``SOURCE`` (0), 10 ``BANK`` (0), 9:2 ``WORD`` (0), 14:12 ``LANE`` (0); release 1.7 only
    * - 0x800 .. 0xFFC
      - ``TABLE``
      - RW
      - bank word: address bit 10 selects the bank (0 even, 1 odd), bits 9:2 the word address
 
 Unused bits read as zero and ignore writes. Shadow registers read back what was written.
+In releases before 1.7, offsets 0x028 and 0x02C lie outside the map and end with ERROR.
 
 Status bits
 ~~~~~~~~~~~
@@ -235,6 +245,8 @@ Status bits
        direction)
    * - ``CLIP_LOW``
      - a lane clipped a corrected code to 0, because its sum was below 0 (see Clip direction)
+   * - ``TABLE_PARITY``
+     - a bank read failed its parity check (see Table parity)
 
 Each status level passes its own two-flop synchronizer, so a read can see a bit up to
 three hclk cycles late. The bits are independent, so a read during a change of state
@@ -290,6 +302,79 @@ cycle later shows both. Which of them is set first is free. The bits stay indepe
 sticky bits: a write of 1 or an hclk reset that falls in that cycle acts on each bit by
 its own rule, so it can clear one of them and leave the other, and they then disagree
 until the next clip of that direction.
+
+Table parity
+~~~~~~~~~~~~
+
+In release 1.7 every table word holds two parity bits, one for each node, and every read of a
+bank is checked (specification, "Table parity"). Seen from the ports and registers:
+
+- A sample whose word reads the banks (``wave_valid`` set, ``wave_hold`` low, ``CORR_EN`` set)
+  and any of whose four corner nodes fails leaves on ``dac_data`` with its code unchanged, at
+  the same edge at which it would have left corrected. It never sets ``CODE_CLIPPED``. The
+  other samples of its word are corrected as usual.
+- An AHB table read of a failing word ends with ERROR, whether or not the other node of the
+  word passes. A refused read is not a check and sets nothing.
+- Apply leaves a failing word as it is in every lane and goes on with the next word. The block
+  still ends, sets ``BLOCK_DONE`` and counts in ``BLOCKS``.
+- When a lane read fails while the fitter is in CLEAR or ACCUM, the block is dropped and the
+  fitter starts CLEAR again. A dropped block sets no ``BLOCK_DONE`` and is not counted.
+- Every failing read sets ``TABLE_PARITY``.
+
+While ``PARITY_INVERT`` is set, every AHB table write stores both parity bits inverted, so the
+written word fails in both nodes in every replica. Apply's writes always store true parity. A
+write with ``PARITY_INVERT`` clear stores true parity, so rewriting a word clears its failure
+from the next read on. An hclk reset clears ``PARITY_INVERT``. A table write takes the value of
+``PARITY_INVERT`` that the last write to ``TBLTEST`` before the table write's address phase left.
+
+``PARITYLOC`` tells the first failing read since ``TABLE_PARITY`` was last clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``SOURCE``
+     - 0 nothing since the hclk reset, 1 a lane read, 2 an AHB table read, 3 apply's read
+   * - ``LANE``
+     - the lane for a lane read, 0 for the others
+   * - ``BANK``
+     - 0 even bank, 1 odd bank
+   * - ``WORD``
+     - the word address in the bank, ``{r >> 1, c}``
+
+``BANK`` and ``WORD`` sit where the table window's address has them, so the failing word is at
+offset ``0x800 + (PARITYLOC & 0x7FC)``. A lane read in which both banks fail reports the even
+bank. When reads of several lanes fail in one dclk cycle, the register keeps the lowest lane. A
+bus read never fails in the same cycle as a lane read.
+
+``PARITYLOC`` is loaded at the hclk edge at which ``TABLE_PARITY`` is set from clear, and at the
+edge of a write of 1 to bit 6 in which a parity event arrives (the bit then stays set). At that
+edge it takes the first failing read that the dclk side had not yet reported. It keeps its value
+while the bit stays set, and after it is cleared until the next event. So after you clear the bit,
+the next value belongs to a read that failed after the last report, which can lie a few hclk
+cycles before your write, within the bound below.
+
+``TABLE_PARITY`` follows every rule of ``CODE_CLIPPED`` (see Clipped codes). Count from this edge:
+
+- for a lane read, the dclk edge at which the sample leaves uncorrected on ``dac_data``;
+- for a bus read, the dclk edge at which lane 0 returns the word, five dclk cycles after issue.
+  The bit is therefore set in every read of ``EVENTS`` whose address phase comes 10 hclk cycles
+  or more after the read's ERROR response ends, and 10 hclk cycles or more after ``BLOCK_DONE``
+  is set for the block whose apply met the word.
+
+Every read of ``EVENTS`` whose address phase is sampled 10 hclk cycles or more after that edge
+returns the bit set, unless it was cleared in between by a write or an hclk reset that followed
+the edge, for any hclk from 190 MHz to 493 MHz. A dclk reset keeps the bit and ``PARITYLOC``; a
+read checked less than 10 hclk cycles before ``drst_n`` falls may not set it. An hclk reset clears
+both, and a failure whose report reaches hclk during the reset is lost. A write of 1 to bit 6
+clears the bit unless a parity event arrives in the same hclk cycle, and a write of 0 leaves it.
+``TABLE_PARITY`` and the clip bits pass on separate synchronizers, so their order is free when
+both are set within one hclk cycle.
+
+The tables hold no defined content after power-up, and scan shift writes the banks with whatever
+the chains hold. Load every word after power-up and after a scan test, before correction is
+enabled. In tables that were never loaded, about three words in four fail.
 
 Commit
 ~~~~~~
@@ -381,8 +466,8 @@ Resets
        again after it, setting ``CAP_REALIGNED``
    * - ``hresetn``
      - 16 hclk cycles
-     - AHB slave, shadow registers, ``EVENTS`` (``DRST_SEEN`` set), requests of the
-       handshakes
+     - AHB slave, shadow registers, ``EVENTS`` (``DRST_SEEN`` set), ``TBLTEST`` and
+       ``PARITYLOC`` (release 1.7), requests of the handshakes
      - active configuration, commit and table holding registers, tables
 
 The minimum lengths let the slowest clock that must see each reset do so, and let
@@ -517,3 +602,9 @@ registers, ``CLIP_HIGH`` and ``CLIP_LOW`` included, with the 1.48 GHz figures of
 table above (hclk from 190 to 493 MHz for the bound of all three clip bits, ``drst_n``
 at least 43 ns), 64-bit sample ports, ``LANES`` = 4 in the ``ID`` register, and the
 four-lane capture pairing of the specification with ``CAP_OFFSET`` from 8 to 191.
+
+Releases 1.5 and 1.6 have release 1.1's ports, registers and figures. Release 1.7 is release
+1.6 with parity on the table banks. It adds ``TBLTEST``, ``PARITYLOC`` and ``TABLE_PARITY`` (see
+Table parity), and a table read of a failing word ends with ERROR. Its ports, the other
+registers, ``ID`` (0x5A440801) and the 1.48 GHz figures of the table above are those of release
+1.6, and ``CLIP_HIGH`` and ``CLIP_LOW`` read as zero.

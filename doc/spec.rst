@@ -621,3 +621,100 @@ follows the pointer. None of the registers behind the new gates has a reset, and
 exactly where its own enable loaded it before, in reset too, so no new gate is forced open in
 reset. Every new gate is open while ``scan_en`` is high,
 and its registers join the scan chains of the branch that clocks the gate.
+
+Table parity
+------------
+
+Release 1.7 is release 1.6 with parity on the table banks. Each bank is one 256 x 34 macro, and
+every word carries an even-parity bit beside each of its two nodes:
+
+.. list-table:: Bank word in release 1.7
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 15:0
+     - node ``(r, c)``
+   * - 31:16
+     - node ``(r, c+1)``
+   * - 32
+     - parity of bits 15:0, so that bits 15:0 and 32 hold an even number of ones
+   * - 33
+     - parity of bits 31:16, so that bits 31:16 and 33 hold an even number of ones
+
+A node fails its check when its 16 bits and its parity bit hold an odd number of ones, and a
+word fails when either node fails. Function, ports, latency (11 cycles, fixed), throughput
+and the gates of release 1.6 stay as they are, and the accumulators stay 128 x 64.
+
+Generation. Every bank write carries the parity of its two nodes. An AHB table write takes its
+parity on hclk when the request is formed, inverted in both bits while ``PARITY_INVERT`` is
+set (interface specification, "Table parity"). Apply's writes take their parity on fclk from
+the new word and are never inverted. The table bus carries 34 bits to every lane.
+
+Checking. Every read of a bank is checked node by node:
+
+- A lane checks both words of a sample that reads the banks (``wave_valid`` set,
+  ``wave_hold`` clear and correction enabled). The words are checked from the corner
+  register (edge n+4), and the result is registered at edge n+5 with the failing bank and
+  word address. The flag rides with the sample to the final add (edge n+9), where a failing
+  sample takes its code unchanged, as a sample with correction disabled does. It leaves at
+  edge n+11 like every other sample, never sets ``CODE_CLIPPED`` and never clips.
+- A bank read of the table bus (an AHB table read, or apply's read of lane 0's old word) is
+  checked on the word that lane 0 returns, five dclk cycles after issue. Only the bank that
+  the read names is checked.
+
+A sample that reads no bank, and the bank that a bus read does not name, are never checked,
+whatever the macro outputs hold.
+
+Policy at each reader:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader
+     - On a failing word
+   * - lane
+     - the sample leaves with its code unchanged; the fitter drops its block (below)
+   * - AHB table read
+     - the read ends with ERROR and returns no data
+   * - apply's read of the old word
+     - the word is skipped: no lane is written, and apply goes on with the next word
+
+An AHB read of a failing word ends with ERROR because a read that ends with OKAY must never
+return a word that failed, so a read-back that compares the tables with software's copy cannot
+take a corrupted word for a good one. The location register tells which word failed.
+
+Apply skips a failing word in every lane, because it would otherwise compute both nodes from a
+corrupted value and write it into every replica. Every replica therefore keeps its old content
+of that word, and the word keeps failing until it is written again. The other copies of its two
+nodes (the high half of word ``c-1`` and the low half of word ``c+1``) are updated as usual, so
+software can rebuild the word from them (integration notes, "Release 1.7"). A failing word in
+one lane only is not seen by apply, which reads lane 0 alone: apply writes its new word over
+every replica, lane 0's included, which repairs the lane that failed.
+
+Fitter. A sample's check is known at edge n+5, before its code reaches the output, but the
+delay line has written the word's corrected flag at the input. The fitter therefore drops the
+whole block: when a lane read fails while the fitter is in CLEAR or ACCUM, the block is
+abandoned and the fitter starts CLEAR again. The failure reaches the fitter within 8 dclk
+cycles of the sample's entry (edge n+8 at the latest). A pair's code is at least ``CAP_OFFSET``
+samples old when the pair is formed, and a loop that ``CAP_OFFSET`` matches includes the block's
+own 11 cycles (88 samples at eight lanes), so the failure is known before the pair can be taken.
+CLEAR lasts 128 fclk cycles (256 dclk cycles), longer than the 48 cycles of the delay line and
+the few cycles of the pair buffer, so no pair of a sample read before the restart is
+accumulated either. A dropped block sets no ``BLOCK_DONE`` and is not counted in ``BLOCKS``. A
+bus read that fails does not drop the block.
+
+Status. The dclk side reports every failing read to hclk, which sets ``EVENTS`` bit 6,
+``TABLE_PARITY``, and loads the read-only register ``PARITYLOC`` with the failing read's source,
+lane, bank and word address. Failures are collected on a free dclk branch into a two-bit Gray
+count that advances at most once in 16 dclk cycles, with the first failure since the last
+advance held in one of four location slots that the count selects. hclk sees each advance
+through one synchronizer per bit and takes the slot that the new count names. A slot is written
+again only four advances later, at least 64 dclk cycles (43 ns) on, and hclk takes it within
+four hclk cycles of the advance (21 ns at 190 MHz). Failures in the same dclk cycle are kept in
+order of lane, lane 0 first and the even bank before the odd one. A bus read never fails in the
+same cycle as a lane read, because the bus reads only in cycles in which no sample reads. The
+bit follows every rule of ``CODE_CLIPPED``, and the interface specification gives the bound.
+
+The lanes' checkers are registered behind the lane gate, so they stay still while no valid
+sample passes, and the Gray count, its pacing and the slots change only at a failure.
