@@ -1,0 +1,203 @@
+Release 1.7: parity-protected tables
+====================================
+
+Release 1.7 is a derivative of release 1.6 whose table banks carry a parity bit beside each node.
+A node corrupted in a bank shows in status and never reaches the DAC as a wrong correction. The 16
+banks move from the kit's 256 x 32 macro to its 256 x 34 macro, which is 0.57 um wider, so the
+derivative gets an outline of its own. Release 1.6's function, ports, latency (11 cycles, fixed),
+throughput (8 samples per cycle, no stall), clock gates and power measures stay, and the
+accumulators stay 128 x 64. The specification ("Table parity") and the interface specification
+("Table parity") give the function. This plan gives how it is built and the budgets that move.
+
+The RTL stands as ``parity/rtl.patch``, applied after release 1.6's patch, and the bench as
+``parity/bench.patch``, applied after the bench patch of release 1.1. ``make LEVEL=parity`` builds
+the derivative from a copy of the sources, so every earlier release builds as before.
+
+Word format
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 15:0
+     - node ``(r, c)``
+   * - 31:16
+     - node ``(r, c+1)``
+   * - 32
+     - even parity of bits 15:0
+   * - 33
+     - even parity of bits 31:16
+
+One parity bit per node, not one per word, lets a check name the node that failed and keeps the
+check of each half to a 17-input XOR, which fits beside the existing logic of a stage. A word of
+all zeros has true parity.
+
+Generators
+----------
+
+Both writers compute parity where the data is made, so the table bus only widens to 34 bits:
+
+- AHB table writes take their parity on hclk from the write data, when the table request is
+  formed. The request's holding registers already cross to dclk as a qualified crossing, and the
+  two parity bits travel with them. ``PARITY_INVERT`` inverts both bits.
+- Apply's writes take their parity on fclk from the new word, when the engine loads it. Apply never
+  inverts.
+
+Checks in the pipeline
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader
+     - Where the check sits
+     - How its result travels
+   * - lane
+     - from the corner registers (edge n+4) to a flag registered at n+5; both banks' words, four
+       nodes, only when the sample reads the banks
+     - the flag rides n+5 to n+7 and clears the read flag that the final add uses at n+8, so the
+       sample takes its code unchanged at n+9 and leaves at n+11; the failing bank and word address
+       go to the centre with the flag
+   * - AHB table read
+     - in the table bus, on lane 0's returned word of the named bank, at the edge that takes the read
+       word (five cycles after issue)
+     - the answer to hclk becomes ERROR; a pulse with bank and address goes to the centre
+   * - apply's read
+     - the same check as the AHB read
+     - a flag beside the read word tells apply to skip the word
+
+The lane checks from registers and not from the macro outputs, because the read stage keeps only
+133 to 189 ps of setup slack at SS in release 1.6 (lane 0's odd bank has the least), and a 17-input
+XOR costs about five gate levels. From the corner registers the check has a stage of its own: five
+XOR levels and an OR, about 150 ps at SS against a 676 ps cycle. The flag then passes three flops in
+the lane, each beside the one before, so setup is not at risk. Hold at FF is that of any lane
+register to register path on one branch of the lane gate. The check's bank address and the read flag
+are carried from the address stage with the sample, as row (4 bits) and column (5 bits) from which
+both banks' word addresses follow.
+
+The centre picks the first failing lane in each cycle and holds the report. It takes up to eight
+lane flags and addresses from up to about 100 um away at n+5 and registers its pick at n+6, so this
+path has a cycle of wire and a priority mux, about 300 ps at SS with buffers.
+
+Policies
+--------
+
+- Lane: the sample passes uncorrected and never clips, which is what it would do with correction
+  disabled, so the DAC sees the uncorrected code and never a corrupted correction.
+- AHB read: ERROR, so software that compares a read-back with its copy never takes a failing word
+  for a good one. The location register names the word.
+- Apply: the word is skipped in every lane. Its replicas keep their content, which stays equal
+  unless one lane alone was corrupted, and the word keeps failing until software writes it again.
+  Apply reads lane 0 alone, so a word corrupted only in another lane is overwritten with a correct
+  new word and repaired.
+- Fitter: a lane failure in CLEAR or ACCUM drops the block and starts CLEAR again. The delay
+  line's corrected flag is written at the input, five cycles before the check, and a per-sample flag
+  for the pair would need a second delay line of 8 x 48 bits. Dropping the block costs nothing
+  while the table is sound, and the fitter stops learning only while a failing word is read, which
+  software repairs.
+
+Event and location to hclk
+--------------------------
+
+The report follows the clipped-code event, so ``TABLE_PARITY`` keeps every rule of
+``CODE_CLIPPED``. A free dclk branch holds a two-bit Gray count that advances at most once in 16
+dclk cycles while failures are pending, with the first failure since the last advance written
+into one of four location slots, the one that the next count value names. hclk synchronizes each
+bit of the count, compares it one cycle behind, as it does the clip toggle, and on a change sets
+the bit and, if the bit was clear, loads ``PARITYLOC`` from the slot that the new count names.
+
+The slots cross as a qualified crossing. A slot is written at the latest at the advance that names
+it and again only four advances later, at least 64 dclk cycles (43 ns) on. hclk reads it at most
+four hclk cycles after the advance, 21 ns at the lowest hclk of 190 MHz. The Gray count changes one
+bit per advance, and two advances are at least 16 dclk cycles (10.8 ns) apart, more than the spread
+of one hclk cycle between two synchronizers at 493 MHz, so hclk sees every count in order.
+
+The bound of 10 hclk cycles counts from the edge at which the sample leaves, four dclk cycles after
+the lane's flag. For a failure that comes just after an advance, the worst case, the report waits
+16 dclk cycles and then passes the synchronizer, the trail and the sticky bit, at most four hclk
+cycles, which is 9.3 hclk cycles at 493 MHz less the four dclk cycles of head start. The clip
+event's analysis holds for it unchanged, since its flip comes later in the pipeline.
+
+A dclk reset returns the count to zero at its first edge, and hclk masks the change while it sees
+the reset, as it masks the clip toggle. A lane read can follow a dclk reset only after a commit has
+enabled correction, and hclk takes a commit only after it has seen the reset end, so no failure
+is reported while the mask stands.
+
+Injection
+---------
+
+``TBLTEST.PARITY_INVERT`` is an hclk register bit. While it is set, every AHB table write stores
+both parity bits inverted, in every replica, so the bench and software can plant a failing word.
+Apply's writes ignore it, so a block applied while the bit is left set writes true parity. A write
+with the bit clear rewrites a word with true parity.
+
+Outline
+-------
+
+The outline follows the rule of release 1.0: the cell area of the first synthesis and the macros
+at the starting utilization of 63%, 2.2 : 1, with the 1.08 um core margin. Before the first
+synthesis, the parity logic was estimated at about 1,230 cells and 246 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Area (um2)
+   * - eight lanes: 68-bit check, address and flag registers, wider corners and bus registers
+     - 888
+     - 176
+   * - centre: priority pick, count, pacing, slots
+     - 140
+     - 33
+   * - table bus: check of the returned word
+     - 40
+     - 7
+   * - AHB: generator, synchronizers, ``PARITYLOC``, ``TBLTEST``
+     - 113
+     - 22
+   * - fitter: generator, skip and drop
+     - 47
+     - 8
+
+With release 1.6's 5,949 um2 of cells this gives about 6,195 um2, and with the macros (16 x 8.93 x
+42.0 um and four accumulators, 7,125 um2) a core of about 215.6 x 98.0 um and a die of about
+21,810 um2, close to the limit of 21,900 um2. Cells beyond about 270 um2 of parity logic would carry
+the die over the limit at 63%, so the RTL carries row and column rather than two addresses, and
+keeps no register that the function does not need.
+
+Floorplan
+---------
+
+The floorplan is release 1.6's, rebuilt on the new outline by the same scripts. Each bank column is
+0.57 um wider, so the two bank rows grow by 4.6 um each, and the lane columns and the band take the
+rest of the new width and height.
+
+Budgets that move
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Release 1.6
+     - Release 1.7 plan
+   * - power at TT in the window
+     - 176.13 mW
+     - 179.2 mW before the parity logic (the table macros' estimates rise from 48.0 to 51.04 mW);
+       about 1.3 mW for the parity logic, mostly the lanes' new flops, which clock with every
+       sample; limit 182.0 mW
+   * - static drop at full load
+     - 2.21% VDD, 2.25% VSS
+     - sign-off loads each bank with its view's power in the window and the estimate, 7.12 mW in
+       release 1.6, 7.31 mW with the estimate of 3.19 mW; lane 0's odd bank (1.66% VDD in release
+       1.6) near 1.7%, the worst point (VSS at lane 7's even bank, 2.25%) near 2.3%; limit 3%
+   * - idle power
+     - 3.1% of full load
+     - the checkers sit behind the lane gate and the report changes only at a failure, so about
+       3.1%; limit 15%
+   * - die
+     - 20,879 um2 (release 1.0's outline, 213.03 x 98.01 um)
+     - about 21,810 um2; limit 21,900 um2
