@@ -883,3 +883,130 @@ function in every case worked. The faults are in the plan's power budget and in 
      - none (holds)
      - none needed
      - ``make LEVEL=lp2 equivalence`` in CI (``lp2_equivalence``), sign-off ``equiv`` and ``rtl``
+
+Review of release 1.7's plan
+----------------------------
+
+The plan of release 1.7 (parity per table node in 256 x 34 banks, checks at every reader, the
+report to hclk, an outline of its own) was reviewed with the requirements, the specification, the
+interface specification, the plan and the locked limits, before the RTL was read. The cases were
+worked by reading and by arithmetic on the documents' own figures: apply meeting a failing word in
+lane 0, reads around edges of ``wave_hold`` and ``CORR_EN``, two lanes failing in one cycle, an event
+and a write of 1 in one hclk cycle, injection left set during apply, reads after a dclk reset and
+after scan shift, the column 31 word, the fitter's pairing, the checker's timing, the slots'
+crossing and the bound, IR, the idle ratio, the die, and each reset alone in the middle of a
+report. The specification and the plan were fixed for every row below before the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Die area. The plan's 246 um2 of parity logic gives 6,195 um2 of cells and, with 7,125 um2 of
+       macros, a core of 21,143 um2 at 63%, 98.03 um tall at 2.2 : 1, which is 363.08 rows. Rounded
+       up to 364 rows the die is 218.38 x 100.44 = 21,934 um2, over the limit of 21,900 um2; at 363
+       rows and 2.2 : 1 the start is 63.03%. The plan's bound of 270 um2 is wrong: at 363 rows and
+       2.2 : 1 only 240 um2 fit.
+     - serious
+     - the outline keeps 363 rows (98.01 um) and takes its width from the first synthesis at 63%,
+       within 0.5% of 2.2 : 1 up to about 290 um2 of parity logic; the RTL checks bus reads with
+       lane 0's checker (T6) and carries row and column, not two addresses
+     - first synthesis and floorplan of the derivative, sign-off ``die_area_um2``
+   * - T2
+     - An event arrives in the hclk cycle of a write of 1 to bit 6. The bit stays set, but the plan
+       loads ``PARITYLOC`` only when the bit was clear, so it keeps the location that software has
+       just repaired, and the new failure is never named.
+     - moderate
+     - ``PARITYLOC`` also loads when a write of 1 falls in the cycle of the event, as the interface
+       specification states; the plan says so
+     - bench run with the write on each hclk cycle around an event's arrival
+   * - T3
+     - After power-up, a dclk reset or scan shift, the corner registers and the read flags hold
+       anything. At the last forced edge of a reset a lane's flag can load 1 with no sample, and
+       the lane gate then shuts with it held, so the centre reports it every 16 cycles and
+       ``TABLE_PARITY`` comes back after every clear until traffic flows.
+     - moderate
+     - the lane's flag counts only for a sample that the lane's reset valid flag marks
+     - bench run: random start state and scan-like contents, a dclk reset, no traffic,
+       ``TABLE_PARITY`` stays clear; the four-state simulation after reset
+   * - T4
+     - The drop to fclk. A failure held for one dclk cycle at an fclk-coincident edge is missed by
+       both fclk edges around it, and the block is not dropped. The plan gives no mechanism for
+       "edge n+8 at the latest".
+     - moderate
+     - the centre holds the drop for two dclk cycles, so one fclk edge sees it; an ordinary 2:1 path,
+       closed for hold at FF like the others
+     - bench run of a block dropped in ACCUM, sign-off ``slack``
+   * - T5
+     - A dclk reset in the middle of a report. The count advances to 1 naming slot 1, the reset's
+       first edge clears the count and the slots, and hclk has seen count bit 0 before the mask.
+       ``PARITYLOC`` then loads a cleared slot (``SOURCE`` 0) with the bit set, or a slot changing at
+       its edge.
+     - moderate
+     - the slots have no reset; their content is qualified by the count, which is reset
+     - reset runs of the bench, sign-off ``crossings``
+   * - T6
+     - The bus read's check in the return stage. Lane 0 is about 100 um from the centre; the wire
+       and the bank select take about 300 ps and the 17-input XOR and OR about 150 ps, 400 to 450 ps
+       against the stage budget of 425 ps.
+     - moderate
+     - lane 0's own checker checks the bus word from the corner register (it is free in that
+       cycle), and the table bus takes the flag one cycle after the word, which reaches the centre's
+       pick at the lanes' stage; the AHB read answers one dclk cycle later
+     - sign-off ``slack`` at SS, bench runs of AHB and apply reads of a failing word
+   * - T7
+     - A small ``CAP_OFFSET`` and the block's last pair. With ``CAP_OFFSET`` = 16 and ``ADC_PICK`` =
+       3 a pair takes a code from the input register's word of the same cycle; its failure reaches
+       the fitter eight cycles later, when the block may already be in SOLVE, and the block applies a
+       pair of a failing sample. The ordering holds only for ``CAP_OFFSET`` of 76 or more.
+     - minor
+     - a lane failure in SOLVE also drops the block
+     - bench run of a dropped block
+   * - T8
+     - The slots' figures. A slot is written again three advances after the one that names it, not
+       four, and at a pacing of 16 dclk cycles two advances are 10.8 ns apart against the 10.5 ns by
+       which two synchronizers can differ at 190 MHz, so the order of the count bits rests on 0.3 ns
+       less the skew between them.
+     - minor
+     - the count advances at most once in 20 dclk cycles (13.5 ns), a slot is rewritten at least 60
+       cycles on, and the bound is counted for bus reads from the end of the ERROR response and from
+       ``BLOCK_DONE``, which keeps 10 hclk cycles at 493 MHz
+     - bench runs of the bound, sign-off ``crossings``
+   * - T9
+     - After apply skips a word that failed in lane 0 alone, lanes 1 to 7 keep the old word, against
+       "every replica holds the same updated table"; "a failing word in one lane only is not seen
+       by apply" is false for lane 0; a word of column 0 cannot be rebuilt from its neighbours.
+     - minor
+     - the specification and the interface specification state the exceptions, and the
+       integration notes say that a column 0 word is rewritten from software's own copy
+     - bench run of apply meeting a word failing in lane 0
+   * - T10
+     - The plan's reason for dropping the block quotes a second delay line of 8 x 48 bits; leaving
+       the pair out would need a late clear of the taken slot's flag and a copy of the slot choice.
+     - minor
+     - the reason is corrected
+     - none needed
+   * - T11
+     - A word failing in one lane only cannot be planted through the ports, because AHB writes and
+       apply write every replica alike.
+     - minor
+     - the bench plants one-lane failures through the macro model; no lane field is added to
+       ``TBLTEST``
+     - bench run with a stored bit flipped in each lane
+
+The cases found to hold: the lane-0 word met by apply (skip, status and the bound from
+``BLOCK_DONE``); a bus read around the fall of ``wave_hold`` never shares the pick's cycle with a
+lane read; words that read no bank are never checked at an edge of ``CORR_EN``; two lanes failing
+in one cycle keep the lowest; injection left set during apply (AHB writes are refused then); the
+order of a ``TBLTEST`` write and a table write; tables after a dclk reset before any load (every
+reader waits for a commit or an access that hclk takes after the reset); the column 31 word (never
+read by a lane); the pairing with a ``CAP_OFFSET`` that matches a loop; the checker's timing at SS
+(about 150 to 240 ps) and hold on one lane branch; the report path to the centre (about 300 ps);
+IR at lane 0's odd bank (about 1.7%, worst point about 2.3%); the idle ratio (about 3.2%); the
+window power (about 180.5 mW against 182.0 mW); the oclk reset; an hclk reset with a report or a
+table read in flight.

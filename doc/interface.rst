@@ -317,8 +317,8 @@ bank is checked (specification, "Table parity"). Seen from the ports and registe
   word passes. A refused read is not a check and sets nothing.
 - Apply leaves a failing word as it is in every lane and goes on with the next word. The block
   still ends, sets ``BLOCK_DONE`` and counts in ``BLOCKS``.
-- When a lane read fails while the fitter is in CLEAR or ACCUM, the block is dropped and the
-  fitter starts CLEAR again. A dropped block sets no ``BLOCK_DONE`` and is not counted.
+- When a lane read fails while the fitter is in CLEAR, ACCUM or SOLVE, the block is dropped and
+  the fitter starts CLEAR again. A dropped block sets no ``BLOCK_DONE`` and is not counted.
 - Every failing read sets ``TABLE_PARITY``.
 
 While ``PARITY_INVERT`` is set, every AHB table write stores both parity bits inverted, so the
@@ -358,10 +358,9 @@ cycles before your write, within the bound below.
 ``TABLE_PARITY`` follows every rule of ``CODE_CLIPPED`` (see Clipped codes). Count from this edge:
 
 - for a lane read, the dclk edge at which the sample leaves uncorrected on ``dac_data``;
-- for a bus read, the dclk edge at which lane 0 returns the word, five dclk cycles after issue.
-  The bit is therefore set in every read of ``EVENTS`` whose address phase comes 10 hclk cycles
-  or more after the read's ERROR response ends, and 10 hclk cycles or more after ``BLOCK_DONE``
-  is set for the block whose apply met the word.
+- for an AHB table read, the hclk edge that ends its ERROR response;
+- for apply's read, the hclk edge at which ``BLOCK_DONE`` is set for the block whose apply met
+  the word.
 
 Every read of ``EVENTS`` whose address phase is sampled 10 hclk cycles or more after that edge
 returns the bit set, unless it was cleared in between by a write or an hclk reset that followed
@@ -439,7 +438,8 @@ The fitter's function is in the specification. Seen from the ports:
   lanes then correct with a table of which some words are updated and some are not.
   Apply continues at the next hold.
 - When apply ends, every replica holds the same updated table, ``BLOCK_DONE`` is set and
-  ``BLOCKS`` counts up by one.
+  ``BLOCKS`` counts up by one. In release 1.7, a word that failed its parity check in lane 0 is
+  left as it was in every replica (see Table parity).
 - Clearing ``FIT_EN`` ends a block in CLEAR, ACCUM or SOLVE at once; a block in APPLY
   finishes first.
 - AHB table accesses during apply end with ERROR.

@@ -38,7 +38,8 @@ bank gives the four corners of a cell. Column 31 words are never read by a lane.
 fitter keeps their upper half unchanged.
 
 All replicas hold the same values at all times, except while an update is being
-written (see Fitter).
+written (see Fitter) and, in release 1.7, where a word has failed its parity check (see Table
+parity).
 
 Lane function
 -------------
@@ -660,8 +661,10 @@ Checking. Every read of a bank is checked node by node:
   sample takes its code unchanged, as a sample with correction disabled does. It leaves at
   edge n+11 like every other sample, never sets ``CODE_CLIPPED`` and never clips.
 - A bank read of the table bus (an AHB table read, or apply's read of lane 0's old word) is
-  checked on the word that lane 0 returns, five dclk cycles after issue. Only the bank that
-  the read names is checked.
+  checked by lane 0's own checker, from the same corner register, which is free in that cycle
+  because the bus reads only when no sample reads. Only the bank that the read names is
+  checked. The table bus takes the result one dclk cycle after the read word, so a bus read
+  answers one dclk cycle later than in release 1.6.
 
 A sample that reads no bank, and the bank that a bus read does not name, are never checked,
 whatever the macro outputs hold.
@@ -688,33 +691,41 @@ Apply skips a failing word in every lane, because it would otherwise compute bot
 corrupted value and write it into every replica. Every replica therefore keeps its old content
 of that word, and the word keeps failing until it is written again. The other copies of its two
 nodes (the high half of word ``c-1`` and the low half of word ``c+1``) are updated as usual, so
-software can rebuild the word from them (integration notes, "Release 1.7"). A failing word in
-one lane only is not seen by apply, which reads lane 0 alone: apply writes its new word over
-every replica, lane 0's included, which repairs the lane that failed.
+software can rebuild the word from them (integration notes, "Release 1.7"), except a word of
+column 0, whose low node has no other copy. A failing word in one lane other than lane 0 is not
+seen by apply, which reads lane 0 alone: apply writes its new word over every replica, which
+repairs the lane that failed. A failing word in lane 0 alone is skipped, so the other replicas
+keep the word from before the block, and the replicas then differ in that word until it is
+written again.
 
 Fitter. A sample's check is known at edge n+5, before its code reaches the output, but the
 delay line has written the word's corrected flag at the input. The fitter therefore drops the
-whole block: when a lane read fails while the fitter is in CLEAR or ACCUM, the block is
-abandoned and the fitter starts CLEAR again. The failure reaches the fitter within 8 dclk
-cycles of the sample's entry (edge n+8 at the latest). A pair's code is at least ``CAP_OFFSET``
-samples old when the pair is formed, and a loop that ``CAP_OFFSET`` matches includes the block's
-own 11 cycles (88 samples at eight lanes), so the failure is known before the pair can be taken.
-CLEAR lasts 128 fclk cycles (256 dclk cycles), longer than the 48 cycles of the delay line and
-the few cycles of the pair buffer, so no pair of a sample read before the restart is
-accumulated either. A dropped block sets no ``BLOCK_DONE`` and is not counted in ``BLOCKS``. A
-bus read that fails does not drop the block.
+whole block: when a lane read fails while the fitter is in CLEAR, ACCUM or SOLVE, the block is
+abandoned and the fitter starts CLEAR again. The failure is held on dclk for two cycles, so that
+an fclk edge sees it, and reaches the fitter by edge n+8. A pair can be taken as soon as a few
+cycles after its code entered, when ``CAP_OFFSET`` is small, so the block's last pair may be
+taken before its failure arrives; the fitter is then in SOLVE, which lasts thousands of cycles
+and drops the block as well. CLEAR lasts 128 fclk cycles (256 dclk cycles), longer than the 48
+cycles of the delay line and the few cycles of the pair buffer, so no pair of a sample read
+before the restart is accumulated either. A dropped block sets no ``BLOCK_DONE`` and is not
+counted in ``BLOCKS``. A bus read that fails does not drop the block.
 
 Status. The dclk side reports every failing read to hclk, which sets ``EVENTS`` bit 6,
 ``TABLE_PARITY``, and loads the read-only register ``PARITYLOC`` with the failing read's source,
-lane, bank and word address. Failures are collected on a free dclk branch into a two-bit Gray
-count that advances at most once in 16 dclk cycles, with the first failure since the last
-advance held in one of four location slots that the count selects. hclk sees each advance
-through one synchronizer per bit and takes the slot that the new count names. A slot is written
-again only four advances later, at least 64 dclk cycles (43 ns) on, and hclk takes it within
-four hclk cycles of the advance (21 ns at 190 MHz). Failures in the same dclk cycle are kept in
-order of lane, lane 0 first and the even bank before the odd one. A bus read never fails in the
-same cycle as a lane read, because the bus reads only in cycles in which no sample reads. The
-bit follows every rule of ``CODE_CLIPPED``, and the interface specification gives the bound.
+lane, bank and word address. A lane's flag counts only for a sample that the lane's reset valid
+flag marks, so registers that a reset or scan shift left set report nothing. Failures are
+collected on a free dclk branch into a two-bit Gray count that advances at most once in 20 dclk
+cycles, with the first failure since the last advance held in the one of four location slots
+that the next count value names. hclk sees each advance through one synchronizer per bit and
+takes the slot that the new count names. A slot is written again only three advances later, at
+least 60 dclk cycles (40.5 ns) on, and hclk takes it within four hclk cycles of the advance (21
+ns at 190 MHz). Two advances are at least 20 dclk cycles (13.5 ns) apart, more than the two
+hclk cycles (10.5 ns at 190 MHz) by which two synchronizers can differ, so hclk sees the count
+bits change in order. The slots have no reset, since the count, which is reset, says which of
+them holds a report. Failures in the same dclk cycle are kept in order of lane, lane 0 first and
+the even bank before the odd one. A bus read never fails in the same cycle as a lane read,
+because the bus reads only in cycles in which no sample reads. The bit follows every rule of
+``CODE_CLIPPED``, and the interface specification gives the bound.
 
 The lanes' checkers are registered behind the lane gate, so they stay still while no valid
 sample passes, and the Gray count, its pacing and the slots change only at a failure.

@@ -61,9 +61,10 @@ Checks in the pipeline
        sample takes its code unchanged at n+9 and leaves at n+11; the failing bank and word address
        go to the centre with the flag
    * - AHB table read
-     - in the table bus, on lane 0's returned word of the named bank, at the edge that takes the read
-       word (five cycles after issue)
-     - the answer to hclk becomes ERROR; a pulse with bank and address goes to the centre
+     - lane 0's checker, on the word of the named bank, from the corner register (five cycles after
+       issue); the checker is free, because the bus reads only when no sample reads
+     - the table bus takes the flag one cycle after the read word and answers ERROR; a pulse with
+       bank and address goes to the centre at the same stage as the lanes' flags
    * - apply's read
      - the same check as the AHB read
      - a flag beside the read word tells apply to skip the word
@@ -75,7 +76,13 @@ XOR levels and an OR, about 150 ps at SS against a 676 ps cycle. The flag then p
 the lane, each beside the one before, so setup is not at risk. Hold at FF is that of any lane
 register to register path on one branch of the lane gate. The check's bank address and the read flag
 are carried from the address stage with the sample, as row (4 bits) and column (5 bits) from which
-both banks' word addresses follow.
+both banks' word addresses follow. The flag counts only for a sample that the lane's reset valid
+flag marks, because after power-up, a reset or scan shift the corner and read-flag registers hold
+anything, and a flag left set while the lane gate is shut would be reported again and again.
+
+A bus read is checked by lane 0's checker rather than in the table bus, because the returned word
+crosses up to 100 um from lane 0 to the centre in the cycle that takes it, and a check there would
+share that cycle with the wire.
 
 The centre picks the first failing lane in each cycle and holds the report. It takes up to eight
 lane flags and addresses from up to about 100 um away at n+5 and registers its pick at n+6, so this
@@ -92,33 +99,45 @@ Policies
   unless one lane alone was corrupted, and the word keeps failing until software writes it again.
   Apply reads lane 0 alone, so a word corrupted only in another lane is overwritten with a correct
   new word and repaired.
-- Fitter: a lane failure in CLEAR or ACCUM drops the block and starts CLEAR again. The delay
-  line's corrected flag is written at the input, five cycles before the check, and a per-sample flag
-  for the pair would need a second delay line of 8 x 48 bits. Dropping the block costs nothing
-  while the table is sound, and the fitter stops learning only while a failing word is read, which
-  software repairs.
+- Fitter: a lane failure in CLEAR, ACCUM or SOLVE drops the block and starts CLEAR again. The
+  delay line's corrected flag is written at the input, five cycles before the check. Leaving out
+  the pair alone would need the check to clear the flag of the code slot that took the sample, and
+  a copy of the slot choice for the five cycles in between. Dropping the block costs nothing while
+  the table is sound, needs no register in capture, and the fitter stops learning only while a
+  failing word is read, which software repairs. SOLVE is included because with a small
+  ``CAP_OFFSET`` the block's last pair can be taken a few cycles before its sample's failure
+  arrives. The centre holds the failure for two dclk cycles, so that an fclk edge sees it, and the
+  path is an ordinary 2:1 path.
 
 Event and location to hclk
 --------------------------
 
 The report follows the clipped-code event, so ``TABLE_PARITY`` keeps every rule of
-``CODE_CLIPPED``. A free dclk branch holds a two-bit Gray count that advances at most once in 16
-dclk cycles while failures are pending, with the first failure since the last advance written
-into one of four location slots, the one that the next count value names. hclk synchronizes each
-bit of the count, compares it one cycle behind, as it does the clip toggle, and on a change sets
-the bit and, if the bit was clear, loads ``PARITYLOC`` from the slot that the new count names.
+``CODE_CLIPPED``. A free dclk branch holds a two-bit Gray count that advances at most once in 20
+dclk cycles while failures are pending. The first failure since the last advance is written into
+the one of four location slots that the next count value names. hclk synchronizes each bit of the
+count, compares it one cycle behind, as it does the clip toggle, and on a change sets the bit. It
+loads ``PARITYLOC`` from the slot that the new count names when the bit was clear, and also when a
+write of 1 to the bit falls in the same cycle, so that the location always belongs to the event
+that leaves the bit set.
 
 The slots cross as a qualified crossing. A slot is written at the latest at the advance that names
-it and again only four advances later, at least 64 dclk cycles (43 ns) on. hclk reads it at most
-four hclk cycles after the advance, 21 ns at the lowest hclk of 190 MHz. The Gray count changes one
-bit per advance, and two advances are at least 16 dclk cycles (10.8 ns) apart, more than the spread
-of one hclk cycle between two synchronizers at 493 MHz, so hclk sees every count in order.
+it and again only three advances later, at least 60 dclk cycles (40.5 ns) on. hclk reads it at
+most four hclk cycles after the advance, 21 ns at the lowest hclk of 190 MHz. The Gray count
+changes one bit per advance. Two synchronizers can see their changes up to two hclk cycles apart
+(10.5 ns at 190 MHz), and two advances are at least 13.5 ns apart, so hclk sees every count in
+order. The pacing of 16 dclk cycles that the clip toggle uses would leave 0.3 ns here. The slots
+have no reset: the count is reset and says which slot holds a report, and a slot that a dclk
+reset cleared could be read by an advance that hclk saw just before the reset.
 
-The bound of 10 hclk cycles counts from the edge at which the sample leaves, four dclk cycles after
-the lane's flag. For a failure that comes just after an advance, the worst case, the report waits
-16 dclk cycles and then passes the synchronizer, the trail and the sticky bit, at most four hclk
-cycles, which is 9.3 hclk cycles at 493 MHz less the four dclk cycles of head start. The clip
-event's analysis holds for it unchanged, since its flip comes later in the pipeline.
+The bound of 10 hclk cycles counts from the edge at which the sample leaves for a lane read, from
+the end of the ERROR response for an AHB read, and from ``BLOCK_DONE`` for apply's read. For a lane
+failure that comes just after an advance, the worst case, the report leaves the centre at most 21
+dclk cycles after the check, 15 after the sample leaves, and then passes the synchronizer, the
+trail and the sticky bit in at most four hclk cycles: 9.0 hclk cycles at 493 MHz and 5.9 at 190
+MHz. An AHB read's ERROR response ends at least three hclk cycles after its check, and
+``BLOCK_DONE`` is set at least three dclk cycles and two hclk cycles after apply's check, so both
+keep the bound with room.
 
 A dclk reset returns the count to zero at its first edge, and hclk masks the change while it sees
 the reset, as it masks the clip toggle. A lane read can follow a dclk reset only after a commit has
@@ -163,10 +182,14 @@ synthesis, the parity logic was estimated at about 1,230 cells and 246 um2:
      - 8
 
 With release 1.6's 5,949 um2 of cells this gives about 6,195 um2, and with the macros (16 x 8.93 x
-42.0 um and four accumulators, 7,125 um2) a core of about 215.6 x 98.0 um and a die of about
-21,810 um2, close to the limit of 21,900 um2. Cells beyond about 270 um2 of parity logic would carry
-the die over the limit at 63%, so the RTL carries row and column rather than two addresses, and
-keeps no register that the function does not need.
+42.0 um and four accumulators, 7,125 um2) a core area of 21,143 um2 at 63%. At 2.2 : 1 that is a
+core 98.03 um tall, 363.08 rows of 0.27 um. Rounding up to 364 rows, as release 1.0's floorplan
+does, gives a die of 21,934 um2, over the limit of 21,900 um2, and 363 rows at 2.2 : 1 start at
+63.03%. The derivative therefore keeps 363 rows (98.01 um) and takes the width from the first
+synthesis at 63%, which makes the outline 2.20 : 1 to within 0.5% for up to about 290 um2 of parity
+logic. The die limit is met up to about 290 um2 of parity logic, so the RTL carries row and column
+rather than two addresses, checks bus reads with lane 0's checker, and keeps no register that the
+function does not need.
 
 Floorplan
 ---------
