@@ -12,7 +12,8 @@ include tools/tools.mk
 # LEVEL=eco2 its metal-only ECO (release 1.3) on the grade's routed database. LEVEL=lane4 builds the four-lane
 # derivative (release 1.4) on an outline of its own, and LEVEL=lp the low-power implementation of release 1.1's
 # function (release 1.5) on release 1.0's outline and pins, and LEVEL=lp2 the same for lower power at full load
-# (release 1.6).
+# (release 1.6). LEVEL=parity builds release 1.6 with parity-protected tables (release 1.7) on an outline of
+# its own.
 LEVEL ?= base
 ifeq ($(LEVEL),eco1)
 FLOW_DIR := build/eco1
@@ -81,8 +82,19 @@ CHECKS_DIR := $(FLOW_DIR)/checks
 EQ_DIR := $(FLOW_DIR)/eq
 export DESIGN_JSON := lp2/design.json
 XCHECK_BENCH := $(FLOW_DIR)/src/tb/dpd_xcheck_tb.sv
+else ifeq ($(LEVEL),parity)
+FLOW_DIR := build/parity
+RTL_FILES := $(patsubst %,$(FLOW_DIR)/src/%,$(sort $(wildcard rtl/*.sv)))
+LEVEL_SETTINGS := parity/settings.tcl
+SIGNOFF_CONFIG := signoff/dpd_parity.toml
+SIGNOFF_DIR := build/signoff/parity
+LAYOUT_PICTURE := doc/layout_parity.png
+CHECKS_DIR := $(FLOW_DIR)/checks
+EQ_DIR := $(FLOW_DIR)/eq
+export DESIGN_JSON := parity/design.json
+XCHECK_BENCH := $(FLOW_DIR)/src/tb/dpd_xcheck_tb.sv
 else ifneq ($(LEVEL),base)
-$(error LEVEL is base, eco1, grade1600, eco2, lane4, lp or lp2)
+$(error LEVEL is base, eco1, grade1600, eco2, lane4, lp, lp2 or parity)
 endif
 
 # Physical flow
@@ -126,6 +138,9 @@ include lp/lp.mk
 endif
 ifeq ($(LEVEL),lp2)
 include lp2/lp2.mk
+endif
+ifeq ($(LEVEL),parity)
+include parity/parity.mk
 endif
 $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def &: $(FLOW_DIR)/synth.v $(FUNC_SDC) $(FLOW_SETTINGS) flow/floorplan.tcl
 	$(call run_layout,flow/floorplan.tcl) 2>&1 | tee $(FLOW_DIR)/floorplan.log
@@ -355,6 +370,38 @@ lp2_floorplan: floorplan
 lp2_equivalence: lp2_route
 	$(LP2_MAKE) final equivalence
 
+# Release 1.7: release 1.6 with parity-protected tables, from synthesis on an outline of its own
+PARITY_MAKE := $(MAKE) --no-print-directory LEVEL=parity
+.PHONY: parity_bench parity_mutants parity_coverage parity_route parity_early parity_floorplan parity_equivalence
+
+parity_bench:
+	$(PARITY_MAKE) bench
+
+parity_mutants:
+	$(PARITY_MAKE) mutants
+
+parity_coverage:
+	$(PARITY_MAKE) coverage
+
+parity_route:
+	$(PARITY_MAKE) route check_route
+
+parity_early:
+	$(PARITY_MAKE) early
+
+parity_floorplan:
+	$(PARITY_MAKE) check_floorplan check_floorplan_fault
+
+parity_equivalence: parity_route
+	$(PARITY_MAKE) final equivalence
+
+# Generate the pin order again from release 1.0's floorplan and compare it with the committed file
+.PHONY: parity_pin_order
+parity_pin_order: floorplan
+	python3 scripts/pin_order.py build/flow/floorplan.def > build/parity_pin_order.tcl
+	diff parity/pin_order.tcl build/parity_pin_order.tcl
+	@echo "parity_pin_order: parity/pin_order.tcl matches release 1.0's floorplan"
+
 # Sign-off's power and static drop over the window of full traffic, on the layouts of releases 1.1 and 1.5
 .PHONY: lp2_baselines
 lp2_baselines:
@@ -366,7 +413,8 @@ ci: bench mutants coverage place early check_floorplan check_floorplan_fault fin
   equivalence eco1_bench eco1_route eco1_equivalence grade1600_bench grade1600_route grade1600_early \
   grade1600_equivalence eco2_bench eco2_route eco2_early eco2_equivalence lane4_bench lane4_mutants lane4_coverage \
   lane4_route lane4_early lane4_floorplan lane4_equivalence lp_bench lp_route lp_early lp_floorplan lp_equivalence \
-  lp2_bench lp2_route lp2_early lp2_floorplan lp2_equivalence
+  lp2_bench lp2_route lp2_early lp2_floorplan lp2_equivalence parity_bench parity_mutants parity_coverage parity_route \
+  parity_early parity_floorplan parity_equivalence
 
 # Whole sign-off of one level: the layout to GDS and views, the sign-off command, then the own checks, the
 # floorplan check and the views check
@@ -377,13 +425,13 @@ signoff_level: gds final views picture $(SIGNOFF_INPUTS)
 	exit $$status
 
 # Every level: release 1.0, then its ECO (release 1.1), then the 1.6 GHz grade (release 1.2) and its ECO
-# (release 1.3), then the four-lane derivative (release 1.4) and the two low-power implementations (releases
-# 1.5 and 1.6)
+# (release 1.3), then the four-lane derivative (release 1.4), the two low-power implementations (releases
+# 1.5 and 1.6) and the parity-protected part (release 1.7)
 signoff:
 	status=0 ; $(MAKE) signoff_level || status=1 ; $(ECO_MAKE) signoff_level || status=1 ; \
 	$(GRADE_MAKE) signoff_level || status=1 ; $(ECO2_MAKE) signoff_level || status=1 ; \
 	$(LANE4_MAKE) signoff_level || status=1 ; $(LP_MAKE) signoff_level || status=1 ; \
-	$(LP2_MAKE) signoff_level || status=1 ; exit $$status
+	$(LP2_MAKE) signoff_level || status=1 ; $(PARITY_MAKE) signoff_level || status=1 ; exit $$status
 
 include scripts/checks.mk
 include tools/equiv.mk

@@ -22,8 +22,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Derate the memories by 10%, because their Liberty has a typical view only.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x3?]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x3?]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 

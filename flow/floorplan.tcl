@@ -30,9 +30,11 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    switch [$master getName] {
-      fakeram7_256x32 { lappend table_banks $inst }
-      fakeregfile_128x64 { lappend accumulators $inst }
+    set master_name [$master getName]
+    if {$master_name eq $table_macro} {
+      lappend table_banks $inst
+    } elseif {$master_name eq "fakeregfile_128x64"} {
+      lappend accumulators $inst
     }
   } elseif {[regexp {^[^/]*lane[^/0-9]*([0-9]+)[^/]*/} [$inst getName] -> lane]} {
     set lane_area [expr {$lane_area + $area}]
@@ -68,8 +70,9 @@ set least_height [expr {$bank_rows * ($bank_height + $macro_halo) + $band_min}]
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $site_name]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-# A level that must fit an outline already released gives its core size instead.
-if {[info exists core_size]} {
+# A level that must fit an outline already released, or whose outline is frozen, gives its core size instead.
+# An empty size leaves the core to the synthesis.
+if {[info exists core_size] && [llength $core_size] == 2} {
   lassign $core_size core_width core_height
   puts "floorplan: the core keeps the size that the settings give"
 } else {
@@ -277,9 +280,18 @@ set_io_pin_constraint -pin_names $east_ports -region right:$side_low-$side_high
 set_io_pin_constraint -pin_names $south_ports -region bottom:$centre_low-$centre_high
 set_io_pin_constraint -pin_names $north_ports -region top:$centre_low-$centre_high
 
-set_io_pin_constraint -pin_names [get_ports {wave_data[*]}] -group -order
-set_io_pin_constraint -pin_names [get_ports {dac_data[*]}] -group -order
-set_io_pin_constraint -pin_names [get_ports {adc_data[*]}] -group -order
+if {[info exists pin_order]} {
+  # Keep the order of the pins along every edge
+  # A level on an outline of its own may keep the pin order of a released layout. Each edge's pins then form
+  # one ordered group, from south to north or from west to east, in place of the groups of the buses.
+  dict for {side names} $pin_order {
+    set_io_pin_constraint -pin_names [get_ports $names] -group -order
+  }
+} else {
+  set_io_pin_constraint -pin_names [get_ports {wave_data[*]}] -group -order
+  set_io_pin_constraint -pin_names [get_ports {dac_data[*]}] -group -order
+  set_io_pin_constraint -pin_names [get_ports {adc_data[*]}] -group -order
+}
 if {[info exists pin_reference]} {
   # Place every pin where the released layout has it
   # The reference is a DEF of the released floorplan, with one rectangle a pin. Each shape is copied as it

@@ -14,7 +14,7 @@ if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(FLOW_HOME)/platforms/asap7
 }
 set lib_dir $platform_dir/lib/NLDM
-set macro_masters {fakeram7_256x32 fakeregfile_128x64}
+set table_macro fakeram7_256x32
 
 # Libraries of each corner, threshold flavours in mapping order
 set vt_tags {R L SL}
@@ -38,7 +38,6 @@ set cell_lefs {}
 foreach vt $vt_tags {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-set macro_lefs [lmap macro $macro_masters { string cat $platform_dir/lef/$macro.lef }]
 
 # Cells kept out of mapping and repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* ICG* DHL* DLL*}
@@ -155,3 +154,8 @@ set view_parasitics $parasitics_dir
 if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
   source [file join $root $::env(LEVEL_SETTINGS)]
 }
+
+# Macro masters and their LEF
+# They are listed after the level's settings, which may give another table macro.
+set macro_masters [list $table_macro fakeregfile_128x64]
+set macro_lefs [lmap macro $macro_masters { string cat $platform_dir/lef/$macro.lef }]

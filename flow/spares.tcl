@@ -12,7 +12,7 @@ set bank_boxes [dict create]
 set band_low 0
 set band_high [[$spare_block getCoreArea] yMax]
 foreach inst [$spare_block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_256x32"} {
+  if {[[$inst getMaster] getName] ne $table_macro} {
     continue
   }
   regexp {^[^/]*lane[^/0-9]*([0-9]+)} [$inst getName] -> lane

@@ -112,7 +112,7 @@ set core_mid [expr {([$core xMin] + [$core xMax]) / 2.0}]
 set bank_rows {}
 set lane_banks [dict create]
 foreach inst $macros {
-  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+  if {[[$inst getMaster] getName] eq $table_macro} {
     set bank_rows [lsort -unique -integer [concat $bank_rows [[$inst getBBox] yMin]]]
     regexp {^[^/]*lane[^/0-9]*([0-9]+)} [$inst getName] -> lane
     dict lappend lane_banks $lane $inst
@@ -129,25 +129,23 @@ foreach inst $macros {
     lappend bad_orient "[$inst getName] outside the core"
   }
   set faces_east [expr {$orient in {MY R180}}]
-  switch [[$inst getMaster] getName] {
-    fakeram7_256x32 {
-      incr banks
-      if {$one_row} {
-        regexp {^[^/]*lane[^/0-9]*([0-9]+)} [$inst getName] -> lane
-        set partner [lsearch -inline -not -exact [dict get $lane_banks $lane] $inst]
-        set west [expr {$partner eq "" || [$box xMin] < [[$partner getBBox] xMin]}]
-        set facing [expr {$west ? !$faces_east : $faces_east}]
-      } else {
-        set west [expr {([$box xMin] + [$box xMax]) / 2.0 < $core_mid}]
-        set facing [expr {$west == $faces_east}]
-      }
-      if {!$facing} {
-        lappend bad_face [$inst getName]
-      }
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $table_macro} {
+    incr banks
+    if {$one_row} {
+      regexp {^[^/]*lane[^/0-9]*([0-9]+)} [$inst getName] -> lane
+      set partner [lsearch -inline -not -exact [dict get $lane_banks $lane] $inst]
+      set west [expr {$partner eq "" || [$box xMin] < [[$partner getBBox] xMin]}]
+      set facing [expr {$west ? !$faces_east : $faces_east}]
+    } else {
+      set west [expr {([$box xMin] + [$box xMax]) / 2.0 < $core_mid}]
+      set facing [expr {$west == $faces_east}]
     }
-    fakeregfile_128x64 {
-      incr accumulators
+    if {!$facing} {
+      lappend bad_face [$inst getName]
     }
+  } elseif {$master_name eq "fakeregfile_128x64"} {
+    incr accumulators
   }
 }
 judge macro_count [expr {$banks >= 8 && $banks % 2 == 0 && $accumulators == 4}] "$banks table banks, $accumulators accumulators"
@@ -222,6 +220,32 @@ foreach bterm [$block getBTerms] {
 }
 judge pin_sides [expr {$pins > 0 && [llength $misplaced] == 0}] \
   [expr {[llength $misplaced] ? "[llength $misplaced] misplaced: [join [lrange $misplaced 0 9] {, }]" : "$pins pins on their sides"}]
+
+# Pin order
+# A level that keeps the pin order of a released layout lists each edge's pins from south to north or from
+# west to east, and they must stand in that order.
+if {[info exists pin_order]} {
+  set misordered {}
+  dict for {side names} $pin_order {
+    set along {}
+    foreach name $names {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        lappend misordered "$name missing"
+        continue
+      }
+      set box [$bterm getBBox]
+      set position [expr {$side in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+      lappend along [list $name $position]
+    }
+    set order [lmap pair [lsort -integer -index 1 $along] { lindex $pair 0 }]
+    if {$order ne [lmap pair $along { lindex $pair 0 }]} {
+      lappend misordered "$side edge"
+    }
+  }
+  judge pin_order [expr {[llength $misordered] == 0}] [expr {[llength $misordered] ? "out of order: [join $misordered {, }]" : \
+    "every edge in the order of the settings"}]
+}
 
 # Routing layers
 set tech [ord::get_db_tech]

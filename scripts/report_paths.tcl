@@ -61,10 +61,10 @@ foreach row [lsort -real -index 2 $rows] {
 
 # Report the path classes of the plan
 # Each class gives its worst slack, the failing endpoints and the start and end of its worst path.
-set table_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_256x32"] -filter "direction == input"]
+set table_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $table_macro"] -filter "direction == input"]
 set accumulator_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] -filter "direction == input"]
 set classes [list \
-  "table read" [list -through [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_256x32"] -filter "direction == output"]] \
+  "table read" [list -through [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $table_macro"] -filter "direction == output"]] \
   "table inputs" [list -to $table_inputs] \
   "accumulator read" [list -through [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] -filter "direction == output"]] \
   "accumulator inputs" [list -to $accumulator_inputs] \
