@@ -84,7 +84,7 @@ export DESIGN_JSON := lp2/design.json
 XCHECK_BENCH := $(FLOW_DIR)/src/tb/dpd_xcheck_tb.sv
 else ifeq ($(LEVEL),parity)
 FLOW_DIR := build/parity
-RTL_FILES := $(patsubst %,$(FLOW_DIR)/src/%,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := $(patsubst %,$(FLOW_DIR)/src/%,$(sort $(wildcard rtl/*.sv) rtl/parity_report.sv))
 LEVEL_SETTINGS := parity/settings.tcl
 SIGNOFF_CONFIG := signoff/dpd_parity.toml
 SIGNOFF_DIR := build/signoff/parity

@@ -193,11 +193,11 @@ Register map
      - ``SNAP``
      - RW
      - write: arm; read: 31 ``SNAP_VALID``, 27:14 paired current code, 13:0 ADC sample
-   * - 0x028
+   * - 0x040
      - ``TBLTEST``
      - RW
      - 0 ``PARITY_INVERT`` (0); release 1.7 only
-   * - 0x02C
+   * - 0x044
      - ``PARITYLOC``
      - RO
      - 1:0 ``SOURCE`` (0), 10 ``BANK`` (0), 9:2 ``WORD`` (0), 14:12 ``LANE`` (0); release 1.7 only
@@ -207,7 +207,8 @@ Register map
      - bank word: address bit 10 selects the bank (0 even, 1 odd), bits 9:2 the word address
 
 Unused bits read as zero and ignore writes. Shadow registers read back what was written.
-In releases before 1.7, offsets 0x028 and 0x02C lie outside the map and end with ERROR.
+The two registers of release 1.7 start a group of their own at 0x040, so that 0x028 to 0x03C stay
+outside the map as in release 1.1. In releases before 1.7, 0x040 and 0x044 lie outside the map too.
 
 Status bits
 ~~~~~~~~~~~
@@ -318,7 +319,8 @@ bank is checked (specification, "Table parity"). Seen from the ports and registe
 - Apply leaves a failing word as it is in every lane and goes on with the next word. The block
   still ends, sets ``BLOCK_DONE`` and counts in ``BLOCKS``.
 - When a lane read fails while the fitter is in CLEAR, ACCUM or SOLVE, the block is dropped and
-  the fitter starts CLEAR again. A dropped block sets no ``BLOCK_DONE`` and is not counted.
+  the fitter starts CLEAR again. A dropped block sets no ``BLOCK_DONE`` and is not counted. While
+  the lanes keep reading a failing word, the fitter keeps starting CLEAR and applies no block.
 - Every failing read sets ``TABLE_PARITY``.
 
 While ``PARITY_INVERT`` is set, every AHB table write stores both parity bits inverted, so the

@@ -19,6 +19,7 @@
     "build/parity/src/rtl/lane_interp.sv",
     "build/parity/src/rtl/lane_product.sv",
     "build/parity/src/rtl/pair_buffer.sv",
+    "build/parity/src/rtl/parity_report.sv",
     "build/parity/src/rtl/rst_sync.sv",
     "build/parity/src/rtl/step_divider.sv",
     "build/parity/src/rtl/sync_bit.sv",
