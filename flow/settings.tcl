@@ -66,6 +66,8 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Power grid
 set supply_pin_layer M9
+set m7_offset 1.0
+set mesh_pitch 21.6
 
 # Placement
 set place_density 0.70

@@ -77,6 +77,11 @@ reason = "Gray-coded count of applied blocks, which changes one bit at a time"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_parity.gray"]
+reason = "Gray-coded count of table parity reports to hclk, one bit changing at a time, at most once in 20 dclk cycles"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_capture.u_fifo.wr_gray"]
 reason = "Gray-coded FIFO write pointer from oclk to dclk"
 
@@ -114,6 +119,12 @@ scheme = "qualified"
 from = ["u_bus.table_ok", "u_bus.op_word", "u_capture.snap_adc", "u_capture.snap_cur"]
 to = ["u_ahb.*"]
 reason = "answer and snapshot data held steady until hclk has taken them after the synchronized acknowledge or valid level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_parity.slot"]
+to = ["u_ahb.*"]
+reason = "parity location slots, written at or before the count move that names them and again only three moves (60 dclk cycles) later; hclk takes the slot that the synchronized count names"
 
 [[crossing]]
 scheme = "qualified"
