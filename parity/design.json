@@ -82,18 +82,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=bypass",
-      "+test=table",
-      "+test=fitter",
-      "+test=capture",
-      "+test=filter",
-      "+test=resets",
-      "+test=reset_lengths",
-      "+test=commit_idle",
-      "+test=energy",
-      "+test=registers +clip"
+      "+test=workload +parity",
+      "+test=idle +parity",
+      "+test=bypass +parity=lanes",
+      "+test=table +parity=bus",
+      "+test=fitter +parity=fitter",
+      "+test=capture +parity",
+      "+test=filter +parity",
+      "+test=resets +parity",
+      "+test=reset_lengths +parity",
+      "+test=commit_idle +parity",
+      "+test=energy +parity",
+      "+test=registers +clip +parity"
     ]
   },
   "spec": "doc/spec.rst",
