@@ -133,7 +133,7 @@ nothing. An ERROR response takes two cycles: ``hreadyout`` low with ``hresp`` hi
 both high. ``hrdata`` carries read data in the cycle that ends a read's data phase with
 OKAY, and is zero in every other cycle. Bursts are served as single transfers.
 
-Writes to ``ID``, ``STATUS`` and ``BLOCKS`` are ignored with OKAY. Register reads and
+Writes to ``ID``, ``STATUS``, ``BLOCKS`` and ``PARITYLOC`` are ignored with OKAY. Register reads and
 writes complete with no wait state, except ``COMMIT``, ``SNAP`` writes and the table
 window, which wait for the dclk side as described below. Every transfer completes
 within 24 hclk cycles of the start of its data phase.
@@ -460,7 +460,8 @@ Resets
      - 64 dclk cycles
      - lanes and output (``dac_valid`` low, ``dac_data`` zero), dclk and fclk active
        configuration, capture read side, fitter, table bus, the previous code of lane 0
-     - table contents, accumulator contents (cleared before the next block)
+     - table contents, accumulator contents (cleared before the next block), the sticky bits of
+       ``EVENTS`` (``DRST_SEEN`` is set), and in release 1.7 ``TBLTEST`` and ``PARITYLOC``
    * - ``orst_n``
      - 16 oclk cycles
      - ADC input register, FIFO write side

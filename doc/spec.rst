@@ -287,8 +287,8 @@ One divider serves every node, so solve takes 46 fclk cycles for each divided
 node and 2 for each node below the floor, plus 4: at most 23,556 fclk cycles
 (32 us).
 
-Apply. Apply waits for ``wave_hold``. For each bank word ``(r, c)`` it reads the old word
-from lane 0's bank and writes
+Apply. Apply waits for ``wave_hold``. For each bank word ``(r, c)``, the even bank's words
+first and each bank in order of address, it reads the old word from lane 0's bank and writes
 
 .. code-block:: text
 
