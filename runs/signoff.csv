@@ -133,3 +133,22 @@ dpd_lp2,setup_slack_ns,0.022397
 dpd_lp2,synth_cells,39159
 dpd_lp2,timed_endpoints,45555
 dpd_lp2,wire_length_um,298945
+dpd_parity,bench_clip_event_hclk_cycles,4
+dpd_parity,bench_latency_cycles,11
+dpd_parity,bench_power_from_ns,8797
+dpd_parity,bench_power_to_ns,10825
+dpd_parity,bench_samples_per_cycle,8
+dpd_parity,cell_area_um2,7566.83
+dpd_parity,core_area_um2,21159.6
+dpd_parity,die_area_um2,21842.3
+dpd_parity,excepted_endpoints,682
+dpd_parity,exceptions,21
+dpd_parity,hold_slack_ns,0.009881
+dpd_parity,latency_spread_cycles,0
+dpd_parity,max_delays_ns,5.7163
+dpd_parity,period_ns,0.6757
+dpd_parity,power_mw,181.086
+dpd_parity,setup_slack_ns,0.014044
+dpd_parity,synth_cells,40548
+dpd_parity,timed_endpoints,47792
+dpd_parity,wire_length_um,314202

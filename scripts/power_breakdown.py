@@ -17,6 +17,7 @@ UNITS = [
     (r"^u_ahb/", "AHB"),
     (r"^u_cfg/", "configuration"),
     (r"^u_bus/", "table bus"),
+    (r"^u_parity/", "parity report"),
     (r"^u_clock_reset/", "clock and reset"),
     (r"^(clkbuf_|dclk_trunk_|dclk_root|macro_clock_|clkload)", "clock and reset"),
     (r"^scan_", "scan"),

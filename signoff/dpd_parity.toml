@@ -28,27 +28,9 @@ model = ["macros/fakeram7_256x34.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
-# Stored-bit faults, planted by a wrapper that reaches into the design's macros; the own check parity_flips
-# runs the same bench at sign-off
-[[extra_bench]]
-top = "dpd_fault_tb"
-files = [
-  "build/parity/src/model/dpd_model_pkg.sv",
-  "macros/fakeram7_256x34.sv",
-  "macros/fakeregfile_128x64.sv",
-  "macros/AO22x2_ASAP7_75t_R.sv",
-  "macros/DFFASRHQNx1_ASAP7_75t_R.sv",
-  "macros/ICGx4_ASAP7_75t_R.sv",
-  "macros/INVx1_ASAP7_75t_R.sv",
-  "build/parity/src/tb/dpd_tb_if.sv",
-  "build/parity/src/tb/dpd_tb.sv",
-  "build/parity/src/tb/dpd_fault_tb.sv"
-]
-plusargs = ["+test=parity_flips +parity"]
-
 [power]
 mode = "func"
-workload = "test=workload +parity"
+workload = "test=workload,parity"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
