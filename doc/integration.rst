@@ -327,6 +327,85 @@ The static drop at that activity is 2.25% on the worst rail.
 
 ``make LEVEL=lp2 views`` writes release 1.6's views under ``build/lp2/views/``.
 
+Parity-protected tables (release 1.7)
+-------------------------------------
+
+Release 1.7 is release 1.6 with an even-parity bit beside each node of the table banks. A node
+corrupted in a bank is reported in ``EVENTS`` and ``PARITYLOC``, and a sample that would read it
+passes to the DAC uncorrected rather than with a wrong correction. The ports and their names,
+the latency of 11 cycles, the reset sequence in cycles, the clocks and the interface delays are
+release 1.6's. The banks are the kit's 256 x 34 macros, 0.57 um wider than release 1.6's, so the
+block has an outline and an abstract of its own.
+
+Tell it from release 1.6 by software: a read of ``PARITYLOC`` (0x044) ends with OKAY on release
+1.7 and with ERROR on every earlier release. ``ID`` reads 0x5A440801 on both.
+
+What you change for release 1.7:
+
+- the floorplan: the block is 218.052 x 100.170 um (release 1.6: 213.03 x 98.01 um). Every pin
+  keeps its edge and its order along the edge from release 1.0, but the positions are new; take
+  them from release 1.7's ``dpd.lef``. The supply pins on M9 stand at a pitch of 20.8 um, eleven
+  pairs across the block (release 1.6: ten at 21.6 um).
+- the views, all of them;
+- the dclk insertion delay that the sequencer's and the DAC's clocks are balanced to:
+
+.. list-table:: dclk insertion delay of release 1.7 from the pin, functional mode
+   :header-rows: 1
+
+   * - Corner
+     - Mean
+     - Latest sink
+   * - SS
+     - 311.2 ps
+     - 327.3 ps
+   * - TT
+     - 228.9 ps
+     - 243.4 ps
+   * - FF
+     - 183.3 ps
+     - 197.4 ps
+
+- the scan patterns: the chains were stitched for this layout (thirteen of 614 flops, one of 606, one of 250 and one of 249, with 13 lockup latches); take the order and
+  inversions from release 1.7's ``dpd_scan_chains.txt``. The new registers of the parity logic
+  are on the chains like every other flop.
+- the software, for the two registers and the event below.
+
+These are the own clock tree check's figures on the layout of record (``runs/table_parity.rst``).
+The dclk skew is 45.2 ps at SS (limit 60 ps). The spare and tie cells are release 1.6's mix: 232
+in 12 groups, named ``spare_GROUP_FUNCTION_N`` and tied low by group.
+
+The tables hold no defined content after power-up, and scan shift writes the banks with what
+the chains hold, so about three words in four fail their check until they are loaded. Load every
+word of both banks before you enable correction, after power-up and after every scan test. A dclk
+reset keeps the tables, but an apply cut by it leaves a partial update, as in earlier releases.
+
+To find and repair a failing word:
+
+1. Read ``EVENTS``. ``TABLE_PARITY`` (bit 6) set means that a read failed since you last cleared it.
+2. Read ``PARITYLOC``. ``SOURCE`` tells which reader met the word (1 a lane, 2 an AHB table read, 3
+   apply), ``LANE`` which lane, and the word lies at table offset ``0x800 + (PARITYLOC & 0x7FC)``.
+3. With ``wave_hold`` high, write the word again from your own copy of the table. A word
+   ``(r, c)`` can also be rebuilt from the bank: node ``(r, c)`` is the high half of word ``c-1``
+   and node ``(r, c+1)`` the low half of word ``c+1`` of the same bank, except for column 0,
+   whose low node has no other copy. A table write goes to every replica with true parity, so it
+   also repairs a word that failed in one lane only.
+4. Write 0x40 to ``EVENTS``. If the bit reads set again, another word fails; go back to step 2.
+
+While a failing word is read by the lanes, the fitter drops every block and applies none, and
+the samples that read the word pass uncorrected. A failing word met by apply is left as it was,
+the rest of the block is applied, and ``BLOCK_DONE`` is set as usual.
+
+To see the checks work, set ``PARITY_INVERT`` (``TBLTEST`` bit 0), write one word, and clear the
+bit. The word then fails in every replica: samples that read it pass uncorrected, an AHB read of
+it ends with ERROR, and ``PARITYLOC`` names it. Write it again to repair it.
+
+Power. Over the workload run's window of sustained traffic sign-off gives 181.1 mW at TT
+with the specification's macro estimates (3.19 mW for each 256 x 34 bank), against 176.1 mW for
+release 1.6. The parity logic takes about 2 mW of it, mostly in the lanes, whose checkers clock
+with every sample. The static drop at that activity is 2.08% on the worst rail.
+
+``make LEVEL=parity views`` writes release 1.7's views under ``build/parity/views/``.
+
 Views
 -----
 
