@@ -191,12 +191,56 @@ logic. The die limit is met up to about 290 um2 of parity logic, so the RTL carr
 rather than two addresses, checks bus reads with lane 0's checker, and keeps no register that the
 function does not need.
 
+The first synthesis of the RTL gave 6,204 um2 of cells, 255 um2 over release 1.6, after a draft that
+registered every lane's report a second time at the centre had given 6,259 um2. The outline was
+frozen at 215.892 x 98.01 um of core (363 rows, 3,998 sites, 63.0%, 2.203 : 1), a die of 218.052 x
+100.170 um = 21,842 um2.
+
 Floorplan
 ---------
 
-The floorplan is release 1.6's, rebuilt on the new outline by the same scripts. Each bank column is
-0.57 um wider, so the two bank rows grow by 4.6 um each, and the lane columns and the band take the
-rest of the new width and height.
+The floorplan is release 1.6's, rebuilt on the new outline by the same scripts, and every pin keeps
+its edge and its order from release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6
+     - Release 1.7
+     - Why
+   * - bank columns
+     - 8.36 um macros
+     - 8.93 um macros, each bank row 4.6 um longer
+     - the 256 x 34 macro
+   * - lane columns
+     - 20.18 um
+     - 20.81 um
+     - the core's extra width shared out over the lanes, the centre column kept
+   * - centre column
+     - 49.44 um
+     - 49.44 um
+     - set by the accumulators, which are unchanged
+   * - band between the bank rows
+     - 11.31 um at 60% density
+     - 13.47 um at 60% density
+     - the core is 2.16 um taller at the same bank height
+   * - accumulators
+     - two back-to-back pairs at the foot of the centre column
+     - the same
+     - unchanged
+   * - pins
+     - release 1.0's positions
+     - release 1.0's order on each edge, spread over the new edges
+     - the outline is new
+   * - M7 straps
+     - from 1.0 um off the west core edge
+     - centred on the core (4.76 um off)
+     - lane 7's banks had no M7 pair over them (``runs/table_parity.rst``)
+   * - M8 and M9 mesh, supply pins
+     - 21.6 um pitch, ten pairs
+     - 20.8 um pitch, eleven pairs
+     - the wider core left 15 um at the east edge without a pair
 
 Budgets that move
 -----------------
@@ -211,16 +255,25 @@ Budgets that move
      - 176.13 mW
      - 179.2 mW before the parity logic (the table macros' estimates rise from 48.0 to 51.04 mW);
        about 1.3 mW for the parity logic, mostly the lanes' new flops, which clock with every
-       sample; limit 182.0 mW
+       sample; limit 182.0 mW. Sign-off read 181.09 mW, the parity logic taking about 2.05 mW
    * - static drop at full load
      - 2.21% VDD, 2.25% VSS
      - sign-off loads each bank with its view's power in the window and the estimate, 7.12 mW in
        release 1.6, 7.31 mW with the estimate of 3.19 mW; lane 0's odd bank (1.66% VDD in release
-       1.6) near 1.7%, the worst point (VSS at lane 7's even bank, 2.25%) near 2.3%; limit 3%
+       1.6) near 1.7%, the worst point (VSS at lane 7's even bank, 2.25%) near 2.3%; limit 3%.
+       Sign-off read 1.98% VDD and 2.08% VSS once the M7 straps were centred
    * - idle power
      - 3.1% of full load
      - the checkers sit behind the lane gate and the report changes only at a failure, so about
-       3.1%; limit 15%
+       3.1%; limit 15%. The own check read 3.2%
    * - die
      - 20,879 um2 (release 1.0's outline, 213.03 x 98.01 um)
-     - about 21,810 um2; limit 21,900 um2
+     - about 21,810 um2; limit 21,900 um2. Frozen at 21,842 um2
+
+RTL freeze
+----------
+
+The RTL was frozen at the first full pass, on the patch of commit 4e3132d. One change followed, for a
+failing bench run: the fitter's SOLVE branch did not act on a lane failure, so a block whose
+failure came in SOLVE was applied (commit 11081d3). Sign-off's mutants and coverage ran on the RTL
+with that change.

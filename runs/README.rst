@@ -450,3 +450,53 @@ standard-cell area with fill left out.
      - 0
      - 7,210
      - :doc:`full_load_power`
+   * - release 1.7, first synthesis of a draft RTL
+     - before 4e3132d, draft not kept
+     - floorplan: 6,259 um2 of cells, over what the die goal allows at 63%
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 6,259 (synthesis)
+     - :doc:`table_parity`
+   * - release 1.7, first synthesis and first full pass (release 1.6's grid)
+     - 4e3132d, outline frozen as in d5ce121
+     - final; sign-off power and IR: 181.08 mW, IR FAIL (3.19% VDD, 3.40% VSS)
+     - +15.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - not read
+     - :doc:`table_parity`
+   * - release 1.7, mesh at 20.8 um
+     - 4e3132d, settings as in d5ce121 without the M7 offset
+     - final; sign-off power and IR: 180.93 mW, IR FAIL (3.17% VDD, 3.11% VSS)
+     - +15.5
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - not read
+     - :doc:`table_parity`
+   * - release 1.7, M7 straps centred
+     - 4e3132d with d5ce121's settings
+     - final; sign-off power and IR: 181.23 mW, IR pass (2.01% VDD, 2.22% VSS)
+     - +14.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - not read
+     - :doc:`table_parity`
+   * - release 1.7, release layout (fitter fix of 11081d3)
+     - 115c3ca (layout), ce7b81e (record)
+     - sign-off with --record, SIGNOFF PASS; every own check, floorplan and views check pass
+     - +14.0 (sign-off)
+     - 0
+     - +9.9 (sign-off, shift FF)
+     - 0
+     - 0
+     - 7,567
+     - :doc:`table_parity`
