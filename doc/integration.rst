@@ -401,8 +401,8 @@ it ends with ERROR, and ``PARITYLOC`` names it. Write it again to repair it.
 
 Power. Over the workload run's window of sustained traffic sign-off gives 181.1 mW at TT
 with the specification's macro estimates (3.19 mW for each 256 x 34 bank), against 176.1 mW for
-release 1.6. The parity logic takes about 2 mW of it, mostly in the lanes, whose checkers clock
-with every sample. The static drop at that activity is 2.08% on the worst rail.
+release 1.6. The parity logic takes about 1.9 mW of it, mostly in the lanes, whose checkers clock
+with every sample, and in the clock tree that drives them. The static drop at that activity is 2.08% on the worst rail.
 
 ``make LEVEL=parity views`` writes release 1.7's views under ``build/parity/views/``.
 

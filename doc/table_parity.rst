@@ -255,7 +255,7 @@ Budgets that move
      - 176.13 mW
      - 179.2 mW before the parity logic (the table macros' estimates rise from 48.0 to 51.04 mW);
        about 1.3 mW for the parity logic, mostly the lanes' new flops, which clock with every
-       sample; limit 182.0 mW. Sign-off read 181.09 mW, the parity logic taking about 2.05 mW
+       sample; limit 182.0 mW. Sign-off read 181.09 mW, the parity logic taking about 1.9 mW
    * - static drop at full load
      - 2.21% VDD, 2.25% VSS
      - sign-off loads each bank with its view's power in the window and the estimate, 7.12 mW in
