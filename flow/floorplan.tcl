@@ -280,9 +280,18 @@ set_io_pin_constraint -pin_names $east_ports -region right:$side_low-$side_high
 set_io_pin_constraint -pin_names $south_ports -region bottom:$centre_low-$centre_high
 set_io_pin_constraint -pin_names $north_ports -region top:$centre_low-$centre_high
 
-set_io_pin_constraint -pin_names [get_ports {wave_data[*]}] -group -order
-set_io_pin_constraint -pin_names [get_ports {dac_data[*]}] -group -order
-set_io_pin_constraint -pin_names [get_ports {adc_data[*]}] -group -order
+if {[info exists pin_order]} {
+  # Keep the order of the pins along every edge
+  # A level on an outline of its own may keep the pin order of a released layout. Each edge's pins then form
+  # one ordered group, from south to north or from west to east, in place of the groups of the buses.
+  dict for {side names} $pin_order {
+    set_io_pin_constraint -pin_names [get_ports $names] -group -order
+  }
+} else {
+  set_io_pin_constraint -pin_names [get_ports {wave_data[*]}] -group -order
+  set_io_pin_constraint -pin_names [get_ports {dac_data[*]}] -group -order
+  set_io_pin_constraint -pin_names [get_ports {adc_data[*]}] -group -order
+}
 if {[info exists pin_reference]} {
   # Place every pin where the released layout has it
   # The reference is a DEF of the released floorplan, with one rectangle a pin. Each shape is copied as it
@@ -310,48 +319,6 @@ if {[info exists pin_reference]} {
     error "floorplan: [file tail $pin_reference] places $pin_count of [llength [$block getBTerms]] pins"
   }
   puts "floorplan: $pin_count pins placed as in [file tail $pin_reference]"
-} elseif {[info exists pin_shapes]} {
-  # Spread the pins of a released layout over a new outline
-  # Each pin keeps its edge, its shape and its share of the edge's length, on the nearest track of its
-  # layer, so the order along every edge stays that of the released layout.
-  set tech [ord::get_db_tech]
-  set die [$block getDieArea]
-  set pin_count 0
-  dict for {name place} $pin_shapes {
-    lassign $place side along layer_name x1 y1 x2 y2
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      error "floorplan: the pin settings name $name, which the netlist lacks"
-    }
-    set layer [$tech findLayer $layer_name]
-    set grid [$block findTrackGrid $layer]
-    if {$side in {west east}} {
-      set tracks [$grid getGridY]
-      set target [expr {[$die yMin] + $along * [$die dy]}]
-    } else {
-      set tracks [$grid getGridX]
-      set target [expr {[$die xMin] + $along * [$die dx]}]
-    }
-    set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-    set track [expr {[lindex $tracks 0] + round(($target - [lindex $tracks 0]) / double($step)) * $step}]
-    switch $side {
-      west { set x [expr {[$die xMin] - $x1}] ; set y $track }
-      east { set x [expr {[$die xMax] - $x2}] ; set y $track }
-      south { set x $track ; set y [expr {[$die yMin] - $y1}] }
-      north { set x $track ; set y [expr {[$die yMax] - $y2}] }
-    }
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
-    $bpin setPlacementStatus PLACED
-    incr pin_count
-  }
-  if {$pin_count != [llength [$block getBTerms]]} {
-    error "floorplan: the pin settings place $pin_count of [llength [$block getBTerms]] pins"
-  }
-  puts "floorplan: $pin_count pins spread over the outline as the settings give"
 } else {
   place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 }
