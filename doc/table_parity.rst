@@ -231,8 +231,10 @@ its edge and its order from release 1.0:
      - unchanged
    * - pins
      - release 1.0's positions
-     - release 1.0's order on each edge, spread over the new edges
-     - the outline is new
+     - release 1.0's order on each edge, each edge's pins as one ordered group in release 1.0's
+       windows; the north pins stand in 12.4 um against release 1.0's 39.5 um
+     - the outline is new; a layout with the pins at release 1.0's shares of the new edges broke
+       the skew limit (62.1 ps at SS)
    * - M7 straps
      - from 1.0 um off the west core edge
      - centred on the core (4.76 um off)

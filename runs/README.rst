@@ -500,3 +500,13 @@ standard-cell area with fill left out.
      - 0
      - 7,567
      - :doc:`table_parity`
+   * - release 1.7, pins spread as in release 1.0 (not kept)
+     - e6b5366 (layout and record run, record not kept)
+     - sign-off with --record, SIGNOFF PASS; own check clock_tree FAIL (62.1 ps dclk skew at SS)
+     - +22.3 (sign-off)
+     - 0
+     - +9.8 (sign-off, func FF)
+     - 0
+     - 0
+     - 7,539
+     - :doc:`table_parity`

@@ -203,8 +203,31 @@ same run passed: dclk skew 45.2 ps and fclk 36.7 ps at SS, insertion 327.3 and 3
 pessimistic) passed too. ``make LEVEL=parity equivalence`` proved the routed netlist equal to the
 patched RTL. The survivors are the three of release 1.6, with the same reasons.
 
+Pins spread over the edges (not kept)
+-------------------------------------
+
+The release layout keeps release 1.0's pin order by placing each edge's pins as one ordered group,
+which packs the 130 north pins into 12.4 um (release 1.0 spreads them over 39.5 um); the west, east
+and south pins stand in windows like release 1.0's. A layout built by commit e6b5366 placed every pin
+at release 1.0's share of its edge instead, on the nearest track, so the north pins spanned 40.5 um.
+It passed sign-off (SIGNOFF PASS with ``--record``: setup +22.3 ps at SS, hold +9.8 ps func FF and
++10.0 ps shift FF, 181.15 mW, static drop 2.06% and 2.08%), but the own clock tree check failed:
+
+.. code-block:: text
+
+   clock_tree: FAIL  skew/dclk/SS  62.1 ps (limit 60), u_lane[3].u_lane/u_odd/u_ram/clk to
+   u_lane[0].u_lane/u_interp/c_carry_s6[1]$_DFF_P_/CLK
+   clock_tree: pass  insertion/dclk/SS  339.9 ps at the latest sink (limit 380), mean 311.1 ps
+
+The tree builder had balanced dclk to 25.1 ps and kept 27.5 ps for routing, within its bound of 50
+ps, and the routed tree put lane 0's interpolator registers, at the west end, 28.8 ps behind the
+mean. The tree of release 1.6, built to a 75 ps edge, has little room at this size (48.3 ps in
+release 1.6, 45.2 ps in the packed layout). Commit 91d355d restores the packed placement, whose
+layout rebuilds to the final DEF of record, and the spread pins are left as a weak point.
+
 What was not run
 ----------------
 
-No run of ``make signoff`` over all eight levels was made at one commit. Releases 1.1, 1.2, 1.3 and 1.5 were not
-rebuilt after the shared flow scripts changed.
+No run of ``make signoff`` over all eight levels was made at one commit. A clean checkout of commit
+e6b5366 rebuilt releases 1.0 to 1.6 with ``make final`` to their released final DEFs, with the shared
+scripts changed for release 1.7, but no sign-off ran on them.
