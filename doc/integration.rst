@@ -365,9 +365,10 @@ What you change for release 1.7:
      - 183.3 ps
      - 197.4 ps
 
-- the scan patterns: the chains were stitched for this layout (thirteen of 614 flops, one of 606, one of 250 and one of 249, with 13 lockup latches); take the order and
-  inversions from release 1.7's ``dpd_scan_chains.txt``. The new registers of the parity logic
-  are on the chains like every other flop.
+- the scan patterns: the chains were stitched for this layout (thirteen of 614 flops, one of 606,
+  one of 250 and one of 249, with 13 lockup latches); take the order and inversions from release
+  1.7's ``dpd_scan_chains.txt``. The new registers of the parity logic are on the chains like every
+  other flop.
 - the software, for the two registers and the event below.
 
 These are the own clock tree check's figures on the layout of record (``runs/table_parity.rst``).
@@ -402,7 +403,8 @@ it ends with ERROR, and ``PARITYLOC`` names it. Write it again to repair it.
 Power. Over the workload run's window of sustained traffic sign-off gives 181.1 mW at TT
 with the specification's macro estimates (3.19 mW for each 256 x 34 bank), against 176.1 mW for
 release 1.6. The parity logic takes about 1.9 mW of it, mostly in the lanes, whose checkers clock
-with every sample, and in the clock tree that drives them. The static drop at that activity is 2.08% on the worst rail.
+with every sample, and in the clock tree that drives them. The static drop at that activity is
+2.08% on the worst rail.
 
 ``make LEVEL=parity views`` writes release 1.7's views under ``build/parity/views/``.
 
