@@ -100,13 +100,13 @@ ECO 2: direction of clipped codes, RTL changes against release 1.2
      end else begin
        events <= events_next;
      end
-@@ -513,7 +539,7 @@ module ahb_regs #(
+@@ -514,7 +540,7 @@ module ahb_regs #(
        RegFloor: stored_word = {7'd0, sh_energy_floor};
        RegStepmax: stored_word = {16'd0, sh_step_max};
        RegStatus: stored_word = {25'd0, status};
 -      RegEvents: stored_word = {28'd0, events_next};
 +      RegEvents: stored_word = {26'd0, events_next};
-       RegBlocks: stored_word = {24'd0, blocks};
+       RegBlocks: stored_word = {24'd0, blocks & {8{~drst_mask}}};
        RegSnap: stored_word = snap_valid_seen ? {1'b1, 3'd0, snap_cur, snap_adc} : 32'd0;
        default: stored_word = 32'd0;
 --- a/rtl/dpd.sv

@@ -87,13 +87,13 @@ ECO 1: clipped-code event, RTL changes against release 1.0
      end else begin
        events <= events_next;
      end
-@@ -496,7 +513,7 @@
+@@ -497,7 +514,7 @@
        RegFloor: stored_word = {7'd0, sh_energy_floor};
        RegStepmax: stored_word = {16'd0, sh_step_max};
        RegStatus: stored_word = {25'd0, status};
 -      RegEvents: stored_word = {29'd0, events_next};
 +      RegEvents: stored_word = {28'd0, events_next};
-       RegBlocks: stored_word = {24'd0, blocks};
+       RegBlocks: stored_word = {24'd0, blocks & {8{~drst_mask}}};
        RegSnap: stored_word = snap_valid_seen ? {1'b1, 3'd0, snap_cur, snap_adc} : 32'd0;
        default: stored_word = 32'd0;
 --- a/rtl/dpd.sv

@@ -473,8 +473,9 @@ module ahb_regs #(
   end
 
   // Select the read data
-  // The fitter's status is masked during a dclk reset and just after it, because fclk stands
-  // still then and the fitter keeps its old state until fclk restarts.
+  // The fitter's status and block count are masked during a dclk reset and just after it,
+  // because fclk stands still then and the fitter keeps its old state until fclk restarts.
+  // The count's reset also changes several Gray bits at once.
   logic [6:0]  status;
   logic [31:0] stored_word;
   logic [31:0] written_word;
@@ -497,7 +498,7 @@ module ahb_regs #(
       RegStepmax: stored_word = {16'd0, sh_step_max};
       RegStatus: stored_word = {25'd0, status};
       RegEvents: stored_word = {29'd0, events_next};
-      RegBlocks: stored_word = {24'd0, blocks};
+      RegBlocks: stored_word = {24'd0, blocks & {8{~drst_mask}}};
       RegSnap: stored_word = snap_valid_seen ? {1'b1, 3'd0, snap_cur, snap_adc} : 32'd0;
       default: stored_word = 32'd0;
     endcase

@@ -70,12 +70,19 @@ module commit_bus (
   assign table_refuse = table_pending & mid_update & ~table_busy;
   assign issue = (state == Idle) & (apply_go | table_go);
 
+  // Launch a refused apply access again
+  // An apply access that the word in S0 refuses is launched again in the next cycle, so that
+  // it takes the first word that reads no bank, whatever the pattern of holds.
+  logic relaunch;
+
+  assign relaunch = (state == Flight) & from_apply & (age == 3'd0) & s0_rd & ~frst;
+
   // Launch one operation
   always_ff @(posedge clk) begin
     if (rst) begin
       bus_valid <= 1'b0;
     end else begin
-      bus_valid <= issue;
+      bus_valid <= issue | relaunch;
     end
   end
 
@@ -109,7 +116,9 @@ module commit_bus (
           end
         end
         Flight: begin
-          age <= age + 3'd1;
+          if (!relaunch) begin
+            age <= age + 3'd1;
+          end
           if (age == 3'd4) begin
             state <= from_apply ? Settle : Idle;
           end

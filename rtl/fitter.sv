@@ -335,12 +335,14 @@ module fitter (
   assign ap_bank = count[8];
   assign ap_addr = count[7:0];
 
-  // Request only while the sequencer holds, and drop the request for one cycle after
-  // every answer
+  // Request in the read and write phases, and drop the request for one cycle after every
+  // answer
+  // The request does not wait for hold, because the table bus decides each access by the
+  // word in the input register, and hold seen on fclk misses holds between fclk edges.
   always_ff @(posedge clk) begin
     if (rst || ap_done) begin
       ap_req <= 1'b0;
-    end else if (state == Apply && phase[1] && hold) begin
+    end else if (state == Apply && phase[1]) begin
       ap_req <= 1'b1;
     end
   end
