@@ -188,7 +188,8 @@ Register map
    * - 0x020
      - ``BLOCKS``
      - RO
-     - 7:0 number of blocks applied since the last dclk reset, modulo 256
+     - 7:0 number of blocks applied since the last dclk reset, modulo 256; reads 0 while
+       ``DCLK_RESET`` reads 1 and for three hclk cycles after it
    * - 0x024
      - ``SNAP``
      - RW
@@ -233,12 +234,15 @@ Status bits
    * - ``FIT_ACCUM``
      - the fitter is accumulating a block
    * - ``CAP_REALIGNED``
-     - capture realigned because the FIFO level left its window, or after an oclk reset
+     - capture realigned because the FIFO level left its window, or after an oclk reset; set at
+       most 4 hclk cycles after ``CAP_RUN`` falls for the realignment
    * - ``DRST_SEEN``
      - a dclk reset took place (set after an hclk reset too); the tables may hold a partial
-       update or power-up contents and must be loaded before correction is enabled
+       update or power-up contents and must be loaded before correction is enabled. Reads 1
+       whenever ``DCLK_RESET`` does, so a write of 1 during a dclk reset leaves it set
    * - ``BLOCK_DONE``
-     - a block was applied
+     - a block was applied; set at most 4 hclk cycles after ``STATUS`` first shows
+       ``TBL_MID_UPDATE`` clear at the end of an apply, and ``BLOCKS`` has counted by then
    * - ``CODE_CLIPPED``
      - a lane clipped a corrected code to 0 or 16383 (see Clipped codes)
    * - ``CLIP_HIGH``
@@ -359,7 +363,8 @@ cycles before your write, within the bound below.
 
 ``TABLE_PARITY`` follows every rule of ``CODE_CLIPPED`` (see Clipped codes). Count from this edge:
 
-- for a lane read, the dclk edge at which the sample leaves uncorrected on ``dac_data``;
+- for a lane read, edge n+11, at which the DAC samples the uncorrected code of a word sampled at
+  edge n;
 - for an AHB table read, the hclk edge that ends its ERROR response;
 - for apply's read, the hclk edge at which ``BLOCK_DONE`` is set for the block whose apply met
   the word.
@@ -388,7 +393,7 @@ clears ``CAP_STALE``. The write then ends with OKAY.
 
 If the dclk domain is in reset when ``COMMIT`` is written, or enters reset before the
 acknowledge, the write ends with ERROR and the active registers keep their reset
-values. If hresetn cuts a commit, the commit takes effect whole or not at all.
+values. Samples that leave before the reset can already carry the committed values. If hresetn cuts a commit, the commit takes effect whole or not at all.
 
 Table window
 ~~~~~~~~~~~~
@@ -435,10 +440,12 @@ Fitter and apply
 
 The fitter's function is in the specification. Seen from the ports:
 
-- Apply writes only while ``wave_hold`` is high or samples read no bank. If
-  ``wave_hold`` falls during apply, apply pauses and ``TBL_MID_UPDATE`` stays set; the
-  lanes then correct with a table of which some words are updated and some are not.
-  Apply continues at the next hold.
+- Apply reads and writes the banks only in dclk cycles whose word reads no bank
+  (``wave_hold`` high, ``wave_valid`` low or correction disabled). While the words read the
+  banks, apply pauses and ``TBL_MID_UPDATE`` stays set; the lanes then correct with a table
+  of which some words are updated and some are not. Apply continues in the next cycle whose
+  word reads no bank, so any pattern of ``wave_hold`` that keeps giving such words lets it
+  finish, however short and regular the held windows are.
 - When apply ends, every replica holds the same updated table, ``BLOCK_DONE`` is set and
   ``BLOCKS`` counts up by one. In release 1.7, a word that failed its parity check in lane 0 is
   left as it was in every replica (see Table parity).
@@ -459,14 +466,16 @@ Resets
    * - ``drst_n``
      - 64 dclk cycles
      - lanes and output (``dac_valid`` low, ``dac_data`` zero), dclk and fclk active
-       configuration, capture read side, fitter, table bus, the previous code of lane 0
+       configuration, capture read side, fitter, table bus, the previous code of lane 0, the
+       pair snapshot (``SNAP`` reads 0)
      - table contents, accumulator contents (cleared before the next block), the sticky bits of
        ``EVENTS`` (``DRST_SEEN`` is set), and in release 1.7 ``TBLTEST`` and ``PARITYLOC``
    * - ``orst_n``
      - 16 oclk cycles
      - ADC input register, FIFO write side
-     - everything else; capture flushes while the oclk domain is in reset and aligns
-       again after it, setting ``CAP_REALIGNED``
+     - everything else; if capture is aligned (``CAP_RUN``), it flushes while the oclk domain
+       is in reset and aligns again after it, setting ``CAP_REALIGNED``; otherwise nothing is
+       set
    * - ``hresetn``
      - 16 hclk cycles
      - AHB slave, shadow registers, ``EVENTS`` (``DRST_SEEN`` set), ``TBLTEST`` and

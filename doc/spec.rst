@@ -27,8 +27,9 @@ Table
 -----
 
 The table holds 16 x 32 nodes of 16-bit signed values in units of 1/16 code LSB.
-Node row ``r`` (0 to 15) stands at previous code ``r x 16383/15`` and node column ``c``
-(0 to 31) at current code ``c x 16383/31``.
+Node row ``r`` (0 to 15) stands at previous code ``r x 16384/15`` and node column ``c``
+(0 to 31) at current code ``c x 16384/31``, so code 16383 lies just short of row 15 and
+column 31 (fractions 1023/1024 and 1022/1024).
 
 Every lane has two banks, each one 256 x 32 single-port macro. The even bank holds rows
 0, 2, ... 14 and the odd bank rows 1, 3, ... 15. The word at address ``{r >> 1, c}``
@@ -199,7 +200,8 @@ refill described below.
 
 Pair filter. Each emitted sample carries a ``corrected`` flag: its word was valid,
 not held, correction was enabled and the tables were not mid-update. A pair is used
-only when the sample and its previous sample were both corrected, the ADC word had
+only when the sample and its previous sample (the sample whose code is prev, so for lane 0
+lane ``LANES-1`` of the last word with ``wave_valid`` set) were both corrected, the ADC word had
 ``adc_valid`` set, and ``CAP_STALE`` is clear. After every alignment, and after
 a commit that changes ``cap_offset`` or ``adc_pick``, no pair is used and no snapshot
 is taken until the delay line has refilled with samples chosen under the new
@@ -287,7 +289,8 @@ One divider serves every node, so solve takes 46 fclk cycles for each divided
 node and 2 for each node below the floor, plus 4: at most 23,556 fclk cycles
 (32 us).
 
-Apply. Apply waits for ``wave_hold``. For each bank word ``(r, c)``, the even bank's words
+Apply. Apply uses the dclk cycles whose word reads no bank, which every held word does. For
+each bank word ``(r, c)``, the even bank's words
 first and each bank in order of address, it reads the old word from lane 0's bank and writes
 
 .. code-block:: text
@@ -295,8 +298,10 @@ first and each bank in order of address, it reads the old word from lane 0's ban
    lo = sat16(old[15:0]  + step(r, c))
    hi = sat16(old[31:16] + step(r, c+1))     (c < 31; for c = 31, hi = old[31:16])
 
-to the same bank and address of every lane. A refused read or write is repeated. While
-``wave_hold`` is low the engine waits, and the status shows the tables as mid-update.
+to the same bank and address of every lane. A refused read or write is launched again in
+the next dclk cycle, so it takes the first word that reads no bank, whatever the pattern of
+holds. While the words read the banks the engine waits, and the status shows the tables as
+mid-update.
 ``sat16`` saturates to -32768 .. 32767.
 
 Configuration and status

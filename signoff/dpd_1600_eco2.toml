@@ -73,7 +73,7 @@ reason = "clip-direction event toggles to hclk (clip_high_toggle and clip_low_to
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fitter.block_gray"]
-reason = "Gray-coded count of applied blocks, which changes one bit at a time"
+reason = "Gray-coded count of applied blocks, which changes one bit at a time except at the fitter's reset after a dclk reset, while the register reads 0 under the dclk-reset mask"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -68,7 +68,7 @@ reason = "clipped-code event toggle to hclk, paced to flip at most once in 16 dc
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fitter.block_gray"]
-reason = "Gray-coded count of applied blocks, which changes one bit at a time"
+reason = "Gray-coded count of applied blocks, which changes one bit at a time except at the fitter's reset after a dclk reset, while the register reads 0 under the dclk-reset mask"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -73,12 +73,12 @@ reason = "clipped-code event toggle to hclk, paced to flip at most once in 16 dc
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fitter.block_gray"]
-reason = "Gray-coded count of applied blocks, which changes one bit at a time"
+reason = "Gray-coded count of applied blocks, which changes one bit at a time except at the fitter's reset after a dclk reset, while the register reads 0 under the dclk-reset mask"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_parity.gray"]
-reason = "Gray-coded count of table parity reports to hclk, one bit changing at a time, at most once in 20 dclk cycles"
+reason = "Gray-coded count of table parity reports to hclk, one bit changing at a time, at most once in 20 dclk cycles; a dclk reset can change both bits, while the synchronized reset masks the event"
 
 [[crossing]]
 scheme = "synchroniser"
