@@ -76,6 +76,25 @@ foreach inst [$block getInsts] {
 puts [format "place: %d cells, %.1f%% SLVT" $cells [expr {100.0 * $slvt / $cells}]]
 report_design_area
 
+# Keep the port buffers
+# Timing repair after the clock tree once removed the buffers of two input ports, which then drove logic
+# straight from the pin. Every buffer on a port's net is kept from removal and resizing.
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "place: $port_buffers port buffers kept"
+
 # Save
 write_db $build_dir/place.odb
 write_def $build_dir/place.def
