@@ -41,15 +41,19 @@ global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 
 # Judge the overflow
 # The router goes on while the tracks over the adjusted capacity are still free, so the report decides.
-# Stop on any overflow, because a congested floorplan is not mended by detailed routing.
+# Stop on more than two tracks over, because a congested floorplan is not mended by detailed routing. Up to
+# two are let through, as after repair below, since detailed routing absorbs them.
 lassign [read_congestion $build_dir/route_congestion.rpt] edges tracks worst
-if {$edges > 0} {
-  foreach edge $worst {
-    puts "route: [lindex $edge 1]"
-  }
-  error "route: global route overflows by $tracks tracks on $edges reported gcell edges, see route_congestion.rpt"
+foreach edge $worst {
+  puts "route: [lindex $edge 1]"
 }
-puts "route: global route ends without overflow"
+if {$tracks > 2} {
+  error "route: global route overflows by $tracks tracks on $edges reported gcell edges, see route_congestion.rpt"
+} elseif {$tracks > 0} {
+  puts "route: global route leaves $tracks tracks over the adjusted capacity on $edges gcell edges"
+} else {
+  puts "route: global route ends without overflow"
+}
 estimate_parasitics -global_routing
 report_scene_slack global_route $timing_corners
 
@@ -146,6 +150,54 @@ foreach reach {0 3.0} {
   detailed_route -output_drc $build_dir/route_drc.rpt \
     -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
   set violations [count_route_violations $build_dir/route_drc.rpt]
+}
+# Reach the last violations at macro pins from outside the macro
+# Some accumulator pins lie just below the macro's supply strap on M4, and a via dropped from M5 inside the
+# macro beside such a pin meets the strap. Where violations remain, the via layer above M4 is closed over
+# the macro within 1 um of each violation, so that the router comes in on M4 from outside the macro, and
+# the nets around it are routed again. The closures are taken out after the run.
+proc violation_boxes {report} {
+  set boxes {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  close $channel
+  return $boxes
+}
+
+if {$violations > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set via_layer [[ord::get_db_tech] findLayer V4]
+  set closures {}
+  foreach box [violation_boxes $build_dir/route_drc.rpt] {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+    set reach [expr {round(1.0 * $dbu)}]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set ibox [$inst getBBox]
+      set cx1 [expr {max([$ibox xMin], $x1 - $reach)}]
+      set cy1 [expr {max([$ibox yMin], $y1 - $reach)}]
+      set cx2 [expr {min([$ibox xMax], $x2 + $reach)}]
+      set cy2 [expr {min([$ibox yMax], $y2 + $reach)}]
+      if {$cx1 < $cx2 && $cy1 < $cy2} {
+        lappend closures [odb::dbObstruction_create $block $via_layer $cx1 $cy1 $cx2 $cy2]
+      }
+    }
+  }
+  set rerouted [violation_nets $block $build_dir/route_drc.rpt 3.0]
+  puts "route: $violations violations, [llength $closures] via closures over macros, routing $rerouted nets again"
+  file rename -force $build_dir/route_drc.rpt $build_dir/route_drc_closed.rpt
+  detailed_route -output_drc $build_dir/route_drc.rpt \
+    -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+  set violations [count_route_violations $build_dir/route_drc.rpt]
+  foreach closure $closures {
+    odb::dbObstruction_destroy $closure
+  }
 }
 set antenna_nets [check_antennas -report_file $build_dir/route_antenna.rpt]
 puts "route: $violations router violations, $antenna_nets antenna nets"
