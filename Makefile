@@ -9,11 +9,11 @@ include tools/tools.mk
 # Level
 # LEVEL=eco1 builds the ECO of release 1.1 on the routed database of release 1.0, from a patched copy of
 # the sources, in a build folder of its own. LEVEL=grade1600 builds the 1.6 GHz grade (release 1.2), and
-# LEVEL=eco2 its metal-only ECO (release 1.3) on the grade's routed database. LEVEL=lane4 builds the four-lane
-# derivative (release 1.4) on an outline of its own, and LEVEL=lp the low-power implementation of release 1.1's
-# function (release 1.5) on release 1.0's outline and pins, and LEVEL=lp2 the same for lower power at full load
-# (release 1.6). LEVEL=parity builds release 1.6 with parity-protected tables (release 1.7) on an outline of
-# its own.
+# LEVEL=eco2 the grade with the direction of clipped codes (release 1.3), from synthesis on the grade's outline
+# and pins. LEVEL=lane4 builds the four-lane derivative (release 1.4) on an outline of its own, and LEVEL=lp the
+# low-power implementation of release 1.1's function (release 1.5) on release 1.0's outline and pins, and
+# LEVEL=lp2 the same for lower power at full load (release 1.6). LEVEL=parity builds release 1.6 with
+# parity-protected tables (release 1.7) on an outline of its own.
 LEVEL ?= base
 ifeq ($(LEVEL),eco1)
 FLOW_DIR := build/eco1
@@ -124,11 +124,12 @@ $(FLOW_DIR)/synth.v: $(RTL_FILES) $(FUNC_SDC) $(FLOW_SETTINGS) tools/synth.tcl
 
 ifeq ($(LEVEL),eco1)
 include eco/eco1.mk
-else ifeq ($(LEVEL),eco2)
-include eco2/eco2.mk
 else
 ifeq ($(LEVEL),grade1600)
 include grade1600/grade.mk
+endif
+ifeq ($(LEVEL),eco2)
+include eco2/eco2.mk
 endif
 ifeq ($(LEVEL),lane4)
 include lane4/lane4.mk
@@ -278,22 +279,21 @@ grade1600_early: floorplan
 grade1600_equivalence: grade1600_route
 	$(GRADE_MAKE) final equivalence
 
-# Release 1.3: the clip-direction ECO in metal on the routed database of release 1.2
+# Release 1.3: the direction of clipped codes on the 1.6 GHz grade, from synthesis on the grade's outline and pins
 ECO2_MAKE := $(MAKE) --no-print-directory LEVEL=eco2
 .PHONY: eco2_bench eco2_route eco2_early eco2_equivalence
 
 eco2_bench:
 	$(ECO2_MAKE) bench
 
-eco2_route:
-	$(GRADE_MAKE) final
+eco2_route: floorplan
 	$(ECO2_MAKE) route check_route
 
-eco2_early: eco2_route
+eco2_early: floorplan
 	$(ECO2_MAKE) early
 
 eco2_equivalence: eco2_route
-	$(ECO2_MAKE) equivalence EQ_NETLIST=$(abspath build/eco2/route.v)
+	$(ECO2_MAKE) final equivalence
 
 # Release 1.4: the four-lane derivative, from synthesis on an outline of its own
 LANE4_MAKE := $(MAKE) --no-print-directory LEVEL=lane4
@@ -417,15 +417,17 @@ ci: bench mutants coverage place early check_floorplan check_floorplan_fault fin
   parity_early parity_floorplan parity_equivalence
 
 # Whole sign-off of one level: the layout to GDS and views, the sign-off command, then the own checks, the
-# floorplan check and the views check
+# floorplan check and the views check. SIGNOFF_ARGS=--record writes the run's figures as the new record.
 .PHONY: signoff signoff_level
+SIGNOFF_ARGS ?=
+
 signoff_level: gds final views picture $(SIGNOFF_INPUTS)
-	status=0 ; signoff run $(SIGNOFF_CONFIG) || status=1 ; \
+	status=0 ; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1 ; \
 	for check in own_checks check_floorplan check_views $(LEVEL_EXTRA) ; do $(MAKE) $$check || status=1 ; done ; \
 	exit $$status
 
-# Every level: release 1.0, then its ECO (release 1.1), then the 1.6 GHz grade (release 1.2) and its ECO
-# (release 1.3), then the four-lane derivative (release 1.4), the two low-power implementations (releases
+# Every level: release 1.0, then its ECO (release 1.1), then the 1.6 GHz grade (release 1.2) and release 1.3
+# on its outline and pins, then the four-lane derivative (release 1.4), the two low-power implementations (releases
 # 1.5 and 1.6) and the parity-protected part (release 1.7)
 signoff:
 	status=0 ; $(MAKE) signoff_level || status=1 ; $(ECO_MAKE) signoff_level || status=1 ; \

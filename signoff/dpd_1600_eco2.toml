@@ -1,4 +1,4 @@
-# Sign-off configuration of release 1.3: the clip-direction ECO in metal on the routed database of release 1.2
+# Sign-off configuration of release 1.3: release 1.2 with the direction of clipped codes, on release 1.2's outline and pins
 include = "signoff/dpd_1600.limits.toml"
 design = "eco2/design.json"
 
@@ -67,8 +67,8 @@ reason = "clipped-code event toggle to hclk, paced to flip at most once in 16 dc
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_centre_east_SDFHx1_2", "spare_centre_west_SDFHx1_2"]
-reason = "clip-direction event toggles to hclk (clip_high_toggle and clip_low_toggle of the RTL, made from spare flops), which flip only when clip_toggle does; a change of level sets a sticky flag"
+from = ["clip_high_toggle", "clip_low_toggle"]
+reason = "clip-direction event toggles to hclk, which flip only when clip_toggle does; a change of level sets a sticky flag"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -144,33 +144,7 @@ reason = "simulation model of the kit's AND-OR cell in the clock muxes"
 module = "INVx1_ASAP7_75t_R"
 reason = "simulation model of the kit's inverter in the clock muxes"
 
-# The ECO against release 1.2
+# A drop-in for release 1.2
 [frozen]
 start = "build/grade1600/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-except = ["spare_centre_east_SDFHx1_1", "spare_centre_east_SDFHx1_2", "spare_centre_east_SDFHx1_3", "spare_centre_east_SDFHx1_4",
-  "spare_centre_west_SDFHx1_1", "spare_centre_west_SDFHx1_2", "spare_centre_west_SDFHx1_3", "spare_centre_west_SDFHx1_4",
-  "spare_ahb_east_SDFHx1_1", "spare_ahb_east_SDFHx1_2", "spare_ahb_east_SDFHx1_3",
-  "spare_ahb_west_SDFHx1_1", "spare_ahb_west_SDFHx1_2", "spare_ahb_west_SDFHx1_3"]
-reason = "the spare flops that the change uses are clocked from leaves of their own branches nearby, and so become sinks of the clock tree"
-
-# No cell is added, removed, moved or resized, and the nets routed again are at most twice the plan's estimate
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 350
+keep = ["ports", "pins", "pin_order", "outline"]
