@@ -144,8 +144,8 @@ reason = "simulation model of the kit's inverter in the clock muxes"
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["clip_pending$_DFF_P_", "clip_toggle$_DFFE_PP_", "clip_wait*", "u_ahb/clip_trail*", "u_ahb/events[3]$_DFF_P_",
-  "u_ahb/u_clip_sync/*", "u_lane[*].u_lane/u_interp/out_clipped$_DFF_P_", "_15504_", "_15509_", "_15512_", "_15513_"]
-reason = "the 19 flops of the clipped-code event are new sinks on existing leaves of their own clock branches; _15504_, _15509_, _15512_ and _15513_ were gates of the read path of hrdata bit 3 that drive nothing after the change and were swept"
+  "u_ahb/u_clip_sync/*", "u_lane[*].u_lane/u_interp/out_clipped$_DFF_P_", "_15497_", "_15502_", "_15505_", "_15506_", "_21484_"]
+reason = "the 19 flops of the clipped-code event are new sinks on existing leaves of their own clock branches; _15497_, _15502_, _15505_ and _15506_ were gates of the read path of hrdata bit 3, and _21484_ the last gate of the next state of u_bus/state[1], which the change takes from the synthesis of the patched RTL; all five drive nothing after the change and were swept"
 
 # Cells added and nets routed again, each at most twice the estimate of the ECO's plan
 [[goal]]
