@@ -356,7 +356,11 @@ module dpd_tb;
     int valid_percent = 100;
     int hold_toggle_percent = 0;
     bit hold_level = 1'b0;
+    int hold_period = 0;
+    int hold_cycles = 0;
+    longint hold_origin = 0;
     bit quiet_idle = 1'b0;
+    int region_min = 0;
     int region_max = 16383;
     bit [13:0] constant_code = '0;
     direct_word_t direct_words [$];
@@ -389,7 +393,7 @@ module dpd_tb;
         WAVE_RANDOM, WAVE_IDENT, WAVE_REGION: begin
           for (int lane = 0; lane < 8; lane++) begin
             if (wave_mode == WAVE_IDENT) code = ident_code(8 * dcycle + lane);
-            else if (wave_mode == WAVE_REGION) code = 14'(random_range(1, 0, region_max));
+            else if (wave_mode == WAVE_REGION) code = 14'(random_range(1, region_min, region_max));
             else code = 14'(random_word(1));
             markers = 2'(random_word(1));
             data[16 * lane +: 16] = {markers, code};
@@ -418,6 +422,7 @@ module dpd_tb;
       end
       if (!valid && quiet_idle) data = '0;
       if (hold_toggle_percent > 0 && chance(1, hold_toggle_percent)) hold_level = !hold_level;
+      if (hold_period > 0 && dcycle >= hold_origin) hold_level = (dcycle - hold_origin) % hold_period < hold_cycles;
       vif.wave_data = data;
       vif.wave_valid = valid;
       vif.wave_hold = hold_level;
@@ -1641,6 +1646,142 @@ module dpd_tb;
       pass();
     endtask
 
+    // Apply under periodic holds
+    // A block's pairs carry codes up to PAIR_CODE_MAX, so that its steps fall on nodes of rows 0 to 2
+    // and columns 0 to 3 and solve stays short. While apply runs, the words carry codes from
+    // APPLY_CODE_MIN up, whose cells hold none of those nodes, so that a corrected word reads the same
+    // values from the old and the new table.
+    localparam int PAIR_CODE_MAX = 1500;
+    localparam int APPLY_CODE_MIN = 8192;
+
+    // A whole apply under constant hold takes about 28 dclk cycles a word. Under a pattern, each of
+    // its two accesses a word waits less than one period for a held cycle and the fclk edge after it,
+    // and the bench sees BLOCKS within a few hundred cycles.
+    localparam int APPLY_WORD_CYCLES = 28;
+    localparam int APPLY_POLL_CYCLES = 2048;
+
+    // Count the words in which the model differs from an earlier copy
+    function int changed_words(dpd_table old_table);
+      int count;
+      count = 0;
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int address = 0; address < BANK_WORDS; address++) begin
+          count += int'(word(table_model, bank, address) != word(old_table, bank, address));
+        end
+      end
+      return count;
+    endfunction
+
+    // Read back those words
+    // The count is taken apart from the reads, because Verilator 5.046 was seen to drop a count kept
+    // in the loop that reads.
+    task check_changed(dpd_table old_table, string what);
+      if (changed_words(old_table) == 0) fail($sformatf("the block %s changed no word", what));
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int address = 0; address < BANK_WORDS; address++) begin
+          if (word(table_model, bank, address) != word(old_table, bank, address)) begin
+            table_expect(bank, address, word(table_model, bank, address), what);
+          end
+        end
+      end
+    endtask
+
+    // Restart the fitter with new settings
+    task restart_fitter(int block_log, int mu, bit [31:0] floor_value, bit [31:0] stepmax);
+      set_shadow(control(1'b1, 1'b1, 1'b0, block_log, mu), active_capcfg, floor_value, stepmax);
+      commit();
+      wait_status(FIT_BUSY, 1'b0, 100, "the fitter to stop");
+      set_shadow(control(1'b1, 1'b1, 1'b1, block_log, mu), active_capcfg, floor_value, stepmax);
+      commit();
+    endtask
+
+    // Run one block whose apply meets a periodic hold
+    // The pattern starts at an fclk edge in phase 0 and between two fclk edges in phase 1.
+    task pattern_block(int held, int period, int phase);
+      bit [31:0] blocks_before;
+      bit [31:0] value;
+      longint first_slot;
+      longint start;
+      longint bound;
+      longint cycles;
+      int pairs;
+      dpd_table old_table;
+      string pattern;
+      pattern = $sformatf("with %0d of %0d cycles held, phase %0d", held, period, phase);
+      pairs = block_pairs(int'(active_ctrl[7:4]));
+      bound = 64'(2 * BANK_WORDS) * (APPLY_WORD_CYCLES + 2 * period) + APPLY_POLL_CYCLES;
+
+      // Fill the block with hold low
+      read_register(BLOCKS_ADDRESS, blocks_before);
+      wait_status(FIT_ACCUM, 1'b1, 400, "FIT_ACCUM before a block");
+      first_slot = oclk_slot;
+      hold_off();
+      wait_status(FIT_ACCUM, 1'b0, pairs + 400, "the block to fill");
+      region_min = APPLY_CODE_MIN;
+      region_max = 16383;
+      wait_status(TBL_MID_UPDATE, 1'b1, 14000, "TBL_MID_UPDATE with hold low");
+
+      // Hold in a pattern until the block is counted
+      // A word is sampled at an fclk edge when its cycle lies an odd count after release_cycle.
+      @(posedge vif.dclk);
+      start = dcycle + 1 + ((dcycle - release_cycle + phase) & 1);
+      hold_origin = start;
+      hold_cycles = held;
+      hold_period = period;
+      value = blocks_before;
+      while (value[7:0] == blocks_before[7:0] && dcycle - start < bound) begin
+        wait_hclk(4);
+        read_register(BLOCKS_ADDRESS, value);
+      end
+      hold_period = 0;
+      hold_level = 1'b1;
+      cycles = dcycle - start;
+      region_min = 0;
+      region_max = PAIR_CODE_MAX;
+      if (value[7:0] == blocks_before[7:0]) begin
+        fail($sformatf("apply %s did not end within %0d cycles", pattern, bound));
+      end
+      if (value[7:0] != 8'(blocks_before + 1)) fail($sformatf("BLOCKS went from %0d to %0d", blocks_before[7:0],
+                                                             value[7:0]));
+      read_status(value);
+      if (value[TBL_MID_UPDATE]) fail("TBL_MID_UPDATE still set after the block was applied");
+      expect_register(EVENTS_ADDRESS, 32'h4, 32'h4, "BLOCK_DONE");
+      write_register(EVENTS_ADDRESS, 32'h4);
+
+      // Read back the words that the block changed
+      old_table = copy_table(table_model);
+      model_block(first_slot, pairs, int'(active_ctrl[11:8]), active_floor, active_stepmax);
+      check_changed(old_table, pattern);
+      note($sformatf("apply %s ended after %0d of at most %0d cycles, %0d words changed", pattern, cycles,
+                     bound, changed_words(old_table)));
+    endtask
+
+    // Blocks of 256 pairs whose apply meets short periodic holds
+    // The pattern of 10 held cycles in 12 runs in both phases. Every other pattern runs once, in a
+    // phase in which an access repeated only every 12 dclk cycles meets an unheld word each time; an
+    // odd period meets fclk in both phases by itself.
+    task apply_under_holds();
+      int held [10];
+      int periods [10];
+      int phases [10];
+      held = '{1, 2, 3, 6, 9, 11, 1, 1, 2, 3};
+      periods = '{2, 4, 6, 12, 12, 12, 4, 9, 7, 10};
+      phases = '{0, 0, 0, 0, 1, 0, 0, 0, 0, 0};
+      note("apply under short periodic holds of wave_hold");
+      wave_mode = WAVE_REGION;
+      region_min = 0;
+      region_max = PAIR_CODE_MAX;
+      valid_percent = 100;
+      hold_on();
+      restart_fitter(0, 0, '0, 32'd32767);
+      pattern_block(10, 12, 0);
+      pattern_block(10, 12, 1);
+      foreach (held[index]) pattern_block(held[index], periods[index], phases[index]);
+      region_max = 16383;
+      wave_mode = WAVE_IDENT;
+      check_table("after the blocks under periodic holds");
+    endtask
+
     // Run 5: fitter blocks end to end
     task run_fitter();
       real errors [$];
@@ -1672,6 +1813,7 @@ module dpd_tb;
       wait_dclk(300);
       hold_on();
       check_table("after five blocks");
+      apply_under_holds();
       pass();
     endtask
 
@@ -2308,6 +2450,43 @@ module dpd_tb;
       pass();
     endtask
 
+    // Read STATUS and BLOCKS in turn across a dclk reset
+    // Once STATUS has shown DCLK_RESET, no block has been applied since the last dclk reset, so
+    // every later read of BLOCKS must give 0 until the next block.
+    task blocks_across_reset();
+      bit [31:0] status;
+      bit [31:0] count;
+      longint start;
+      int reads_in_reset;
+      int reads_after;
+      bit reset_seen;
+      read_register(BLOCKS_ADDRESS, count);
+      if (count[7:0] == 8'd0) fail("BLOCKS reads 0 before the dclk reset");
+      note($sformatf("dclk reset with BLOCKS at %0d, STATUS and BLOCKS read in turn", count[7:0]));
+      reset_seen = 1'b0;
+      reads_in_reset = 0;
+      reads_after = 0;
+      start = transfers;
+      fork
+        pulse_drst(DRST_MIN_CYCLES + 20);
+        while (reads_after < 16 && transfers - start < 200) begin
+          read_status(status);
+          read_register(BLOCKS_ADDRESS, count);
+          reset_seen = reset_seen || status[DCLK_RESET];
+          reads_in_reset += int'(status[DCLK_RESET]);
+          reads_after += int'(reset_seen && !status[DCLK_RESET]);
+          if (reset_seen && count[7:0] != 8'd0) begin
+            fail($sformatf("BLOCKS reads %0d %s", count[7:0], status[DCLK_RESET] ? "while DCLK_RESET reads 1" :
+                           "after the dclk reset"));
+          end
+        end
+      join
+      if (reads_in_reset == 0) fail("no read of STATUS showed DCLK_RESET");
+      wait_out_of_reset();
+      expect_register(BLOCKS_ADDRESS, 32'hFF, '0, "BLOCKS after the dclk reset");
+      note($sformatf("BLOCKS read 0 in %0d reads with DCLK_RESET set and %0d after", reads_in_reset, reads_after));
+    endtask
+
     // Run 11: a block of 2^16 pairs on one node at full weight and full-scale error, then a
     // block of heavy pairs on a node of another accumulator
     task run_energy();
@@ -2315,6 +2494,7 @@ module dpd_tb;
       int mu;
       int bank;
       int address;
+      dpd_table old_table;
       start_up();
       wave_mode = WAVE_CONSTANT;
       constant_code = '0;
@@ -2367,6 +2547,30 @@ module dpd_tb;
       void'(solve_steps(mu, 0, 32767));
       void'(apply(table_model));
       check_table("after the block on node (14,29)");
+
+      // Count again from the dclk reset
+      blocks_across_reset();
+      note("the block on node (14,29) again, the first after the reset");
+      write_register(EVENTS_ADDRESS, 32'h4);
+      configure(control(1'b1, 1'b1, 1'b0, 1, mu), capture_config(200, 0), '0, 32'd32767);
+      wait_status(CAP_RUN, 1'b1, 200, "CAP_RUN after the reset");
+      set_shadow(control(1'b1, 1'b1, 1'b1, 1, mu), capture_config(200, 0), '0, 32'd32767);
+      commit();
+      wait_status(FIT_ACCUM, 1'b1, 400, "FIT_ACCUM");
+      expect_register(BLOCKS_ADDRESS, 32'hFF, '0, "BLOCKS before the first block after the reset");
+      hold_off();
+      wait_status(FIT_ACCUM, 1'b0, 4000, "the block to fill");
+      hold_on();
+      expect_register(BLOCKS_ADDRESS, 32'hFF, '0, "BLOCKS while the first block after the reset is solved");
+      wait_blocks(32'd1, 4000);
+      expect_register(EVENTS_ADDRESS, 32'h4, 32'h4, "BLOCK_DONE after the reset");
+      old_table = copy_table(table_model);
+      acc_clear();
+      for (int pair = 0; pair < 512; pair++) accumulate(14'd15327, 14'd15327, 14'd16383);
+      void'(solve_steps(mu, 0, 32767));
+      void'(apply(table_model));
+      check_changed(old_table, "after the reset");
+      note($sformatf("BLOCKS counts 1 and %0d words changed", changed_words(old_table)));
       pass();
     endtask
 
