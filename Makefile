@@ -210,14 +210,19 @@ check_floorplan_fault: $(PLACED_DEF)
 	else echo "check_floorplan_fault: the check failed the bad floorplan, as it must" ; fi
 
 # Hold the routed slack and the router's count to the open items
+# The judgement is taken after the ECO stage, which mends the last hold misses on the routed database
+# and routes the nets that it touches again, because that database is the one that the flow hands on.
+# The stage reports only when it changes something, so its log is read after the route stage's, and
+# the last report stands.
 ROUTE_LOG ?= $(FLOW_DIR)/route.log
-ROUTE_RESULT ?= $(FLOW_DIR)/route.odb
+ROUTE_LOGS ?= $(ROUTE_LOG) $(FLOW_DIR)/eco.log
+ROUTE_RESULT ?= $(FLOW_DIR)/eco.odb
 check_route: $(ROUTE_RESULT)
-	python3 scripts/check_route.py $(ROUTE_LOG) signoff/pending
+	python3 scripts/check_route.py $(ROUTE_LOGS) signoff/pending
 
-# Turn one routed hold slack negative in a copy of the log, and expect the check to fail.
+# Turn one routed hold slack negative in a copy of the logs, and expect the check to fail.
 check_route_fault: $(ROUTE_RESULT)
-	sed -E '/^route: func_FF /s/hold worst +[-0-9.]+/hold worst   -12.5/' $(ROUTE_LOG) > $(FLOW_DIR)/bad_route.log
+	cat $(ROUTE_LOGS) | sed -E '/^(route|eco): func_FF /s/hold worst +[-0-9.]+/hold worst   -12.5/' > $(FLOW_DIR)/bad_route.log
 	if python3 scripts/check_route.py $(FLOW_DIR)/bad_route.log signoff/pending ; then \
 	  echo "check_route_fault: the check passed a negative hold slack" ; exit 1 ; \
 	else echo "check_route_fault: the check failed the negative hold slack, as it must" ; fi

@@ -42,6 +42,7 @@ $(FLOW_DIR)/route_timing.log: $(FLOW_DIR)/route.odb $(foreach corner,SS TT FF,$(
 	$(call run_layout,eco/route_timing.tcl) 2>&1 | tee $@.tmp && mv $@.tmp $@
 
 ROUTE_LOG := $(FLOW_DIR)/route_timing.log
+ROUTE_LOGS := $(ROUTE_LOG)
 ROUTE_RESULT := $(ROUTE_LOG)
 
 # The floorplan check reads the ECO's routed placement against the floorplan of release 1.0.

@@ -7,9 +7,9 @@ import sys
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
 SCENE_LINE = re.compile(
-    r"^route: (\w+)_(\w+)\s+setup worst\s+(-?[0-9.]+) TNS\s+(-?[0-9.]+) ps"
+    r"^(?:route|eco): (\w+)_(\w+)\s+setup worst\s+(-?[0-9.]+) TNS\s+(-?[0-9.]+) ps"
     r"\s+hold worst\s+(-?[0-9.]+) TNS\s+(-?[0-9.]+) ps\s*$")
-VIOLATION_LINE = re.compile(r"^route: (\d+) router violations, (\d+) antenna nets\s*$")
+VIOLATION_LINE = re.compile(r"^(?:route|eco): (\d+) router violations, (\d+) antenna nets\s*$")
 
 
 def say(text):
@@ -27,25 +27,27 @@ def read_pending(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        say("usage: check_route.py ROUTE_LOG PENDING")
+    if len(sys.argv) < 3:
+        say("usage: check_route.py ROUTE_LOG [ECO_LOG ...] PENDING")
         return 1
-    log_path, pending_path = sys.argv[1:]
+    log_paths, pending_path = sys.argv[1:-1], sys.argv[-1]
     try:
         pending = read_pending(pending_path)
-        with open(log_path) as channel:
-            lines = channel.read().splitlines()
+        lines = []
+        for log_path in log_paths:
+            with open(log_path) as channel:
+                lines += channel.read().splitlines()
     except OSError as error:
         say(f"fail  cannot read {error.filename}")
         return 1
 
     # Read the slack of every scene and the router's count
-    # The last report in the log is the routed one, because the stage reports after each step.
+    # The last report in the logs is the one that stands, because each stage reports after each step.
     slacks = {}
     violations = None
     failures = 0
     for line in lines:
-        if re.match(r"^route: \w+_\w+\s+setup", line):
+        if re.match(r"^(?:route|eco): \w+_\w+\s+setup", line):
             match = SCENE_LINE.match(line)
             if match is None:
                 say(f"fail  unparsed line: {line}")
@@ -53,7 +55,7 @@ def main():
                 continue
             mode, corner = match.group(1), match.group(2)
             slacks[(mode, corner)] = (float(match.group(3)), float(match.group(5)))
-        elif "router violations" in line and line.startswith("route:"):
+        elif "router violations" in line and line.startswith(("route:", "eco:")):
             match = VIOLATION_LINE.match(line)
             if match is None:
                 say(f"fail  unparsed line: {line}")
