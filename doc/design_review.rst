@@ -126,7 +126,7 @@ the last column names the bench run (``+test=NAME``) or the flow run that covers
        added, into every replica.
      - serious
      - apply reads are decided and answered like writes, and a refused read is repeated
-     - ``table`` (apply with hold edges), ``fitter``
+     - ``fitter`` (apply under periodic holds with traffic)
    * - C4
      - At ``mu`` = 0 every node corrects the whole error as if alone, so the error grows
        fourfold per block; at ``mu`` = 1 it oscillates.
@@ -1010,3 +1010,66 @@ read by a lane); the pairing with a ``CAP_OFFSET`` that matches a loop; the chec
 IR at lane 0's odd bank (about 1.7%, worst point about 2.3%); the idle ratio (about 3.2%); the
 window power (about 180.5 mW against 182.0 mW); the oclk reset; an hclk reset with a report or a
 table read in flight.
+
+Review of the apply repair
+--------------------------
+
+The repair of apply under short periodic holds and of ``BLOCKS`` across a dclk reset (the table
+bus launches a refused apply access again in the next dclk cycle, the fitter requests without its
+own view of ``wave_hold``, and ``BLOCKS`` takes the dclk-reset mask) was reviewed on the RTL of
+releases 1.0 and 1.5 to 1.7 by working cases cycle by cycle and in simulation: apply under hold
+patterns with traffic at several phases, ``wave_hold`` changing in the middle of an access, refused
+reads against refused writes, AHB table accesses at the start and end of apply, ``drst`` and
+``frst`` in every state of the bus, scan shift, the clock gates of releases 1.5 to 1.7, the power
+while apply waits under traffic, ``BLOCKS`` and ``BLOCK_DONE`` against the mask over the allowed
+hclk range, release 1.7's parity count at a dclk reset, and the timing of the new paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - No bench run launches an apply access again or reads ``BLOCKS`` under the mask: with the
+       relaunch tied off, or with the mask removed, all twelve runs still pass, and row C3 names
+       the ``table`` run for refused apply accesses, which applies no block.
+     - moderate
+     - the fitter run applies twelve blocks under periodic holds with traffic (10 of 12 at both
+       phases against fclk, and ten other patterns), and the energy run reads ``BLOCKS`` across a
+       dclk reset; row C3 names the fitter run
+     - ``fitter``, ``energy``; both fail on the RTL before the repair
+   * - H2
+     - In releases 1.5 to 1.7 the lanes' table bus gate opens in every cycle while apply waits
+       under traffic with ``wave_hold`` low, because each relaunch keeps ``bus_busy`` high: about
+       1.7 mW on release 1.6's layout in that state, against next to nothing before the repair.
+       The sign-off window lies in ACCUM and does not see it.
+     - moderate
+     - the bus registers a repeat flag with each relaunch and the gate's enable leaves out the
+       repeated launches, whose fields and valid the lanes already hold
+     - the twelve runs of releases 1.5 to 1.7 with the new apply phases
+   * - H3
+     - The fitter keeps its ``hold`` input, which it no longer reads.
+     - minor
+     - none: the port is connected in the top level, whose file is frozen with the released
+       RTL; synthesis leaves it unconnected
+     - none needed
+   * - H4
+     - The specification still said that apply runs under hold, while it runs in every cycle
+       whose word reads no bank, also with ``wave_valid`` low or correction off.
+     - minor
+     - the specification, the interface specification and the README say so
+     - none needed
+
+The cases found to hold: every apply finished under the patterns tried (10 of 12 at two phases,
+1 of 2 at both phases, 1 of 7, 1 of 24, 2 of 12) with 512 writes per lane, equal replicas and a
+bit-exact table; an access is decided once and a refused write writes nothing; the read word, and
+in release 1.7 the parity check and ``PARITYLOC``, come from the launch that was taken; AHB
+accesses during apply end with ERROR and one already in flight completes first; resets during the
+relaunches leave the replicas equal, and ``frst`` holds back a stale request; scan shift gains no
+flop; ``BLOCKS`` is masked with two hclk cycles to spare at the fastest hclk, and ``BLOCK_DONE``
+keeps its bound; release 1.7's parity count is masked at a dclk reset; the path from the input
+register to ``bus_valid`` keeps more than 160 ps at SS.

@@ -11,6 +11,12 @@ removed, moved or resized, fill included, and only wiring on M1 to M7 changes.
 No port, datapath register or latency changes, and ``CODE_CLIPPED`` keeps its meaning.
 The 1.48 GHz part (releases 1.0 and 1.1) has no spare cells and does not get the bits.
 
+Release 1.3 is now built from synthesis of the same RTL on release 1.2's outline and pins, as the
+grade is, because the apply repair laid the grade out again and the metal change names nets of the
+earlier layout. This plan describes the metal change as it was made on that layout; its scripts
+(``eco2/change.tcl``, ``eco2/spare_map.tcl``, ``eco2/eco.tcl``) run at commit 68a4a2b and stay in
+the tree outside the build.
+
 Function
 --------
 

@@ -117,10 +117,12 @@ store's row pointer is reset through the lane gate, which is forced open in rese
      - as above, for each port
    * - ``u_clock_reset/u_bus_gate`` (root)
      - the lanes' table bus input registers and write data registers (600 flops)
-     - ``bus_busy`` (an operation in flight) or the registered reset copy
+     - ``bus_busy`` (an operation in flight) except in a repeated apply launch
+       (``bus_repeat``), or the registered reset copy
      - the bus keeps its fields from one launch to the next, so the registers hold exactly
-       what they would sample; ``bus_valid`` is high only in the first cycle of an operation,
-       which ``bus_busy`` covers along with the four after it
+       what they would sample; ``bus_valid`` rises in the first cycle of an operation, which
+       ``bus_busy`` covers along with the four after it, and stays high while a refused apply
+       access is launched again, which the registers already hold
    * - ``u_clock_reset/u_row[k].u_gate`` (5, root)
      - row k of the delay store in every lane (8 x 17 flops)
      - lane gate enable and ``row_sel[k]``

@@ -7,7 +7,8 @@ the DAC core, takes ``LANES`` 14-bit codes per dclk cycle (eight, 11.84 GS/s at 
 to each code a correction read from a 16 x 32 table indexed by the previous and the
 current code, and interpolates the table bilinearly. A block least-squares fitter
 learns the table from the observation ADC and writes its update into every table
-replica while the sequencer holds the output.
+replica in the cycles in which no sample reads the tables, as while the sequencer holds the
+output.
 
 The block is one flat level, ``dpd``, in ASAP7. Its ports, registers and the rules at
 each port are given in the interface specification. This document gives the function,
@@ -244,7 +245,7 @@ block also clears what a reset, an abandoned block or power-up left in the macro
      - replaces each word with its node's step
      - done: APPLY; ``fit_en`` clear: IDLE
    * - APPLY
-     - adds the steps to every table word, under hold
+     - adds the steps to every table word, in cycles whose word reads no bank
      - done: CLEAR if ``fit_en`` is set, else IDLE
 
 ``B`` is ``BLOCK_LOG`` of the active configuration, limited to 8 (blocks of 2^8 to 2^16
