@@ -510,3 +510,107 @@ standard-cell area with fill left out.
      - 0
      - 7,539
      - :doc:`table_parity`
+
+   * - all releases, apply repair, first pass
+     - 27fa7e7 with 68a4a2b's flow
+     - final; release 1.0 sign-off electrical FAIL (port buffers of wave_hold and wave_valid
+       removed), release 1.3's metal change stopped (net of the old layout missing), release 1.7
+       left 3 router violations
+     - +13.5 (release 1.0)
+     - 0
+     - +12.0 (release 1.0, func FF)
+     - 0
+     - 3 (release 1.7)
+     - not read
+     - :doc:`apply_holds`
+   * - all releases, apply repair, port buffers kept
+     - 6bb306d to 57c3f80
+     - final; release 1.3 from synthesis with 1 track of overflow let through, release 1.2 after
+       via closures; sign-off slack, electrical and clocks pass on 1.0 to 1.5
+     - +10.0 to +31.2 (flow, SS)
+     - 0
+     - +8.7 to +13.1 (flow, FF)
+     - 1 track (release 1.3)
+     - 0
+     - not read
+     - :doc:`apply_holds`
+   * - release 1.0, apply repair, clean sign-off of record
+     - e374def (layout and record)
+     - sign-off with --record, SIGNOFF PASS; every own check, floorplan and views check pass
+     - +26.2 (sign-off)
+     - 0
+     - +13.1 (sign-off, func FF)
+     - 0
+     - 0
+     - 7,170
+     - :doc:`apply_holds`
+   * - release 1.1, apply repair, clean sign-off of record
+     - e374def (layout and record)
+     - sign-off with --record, SIGNOFF PASS; every own check, floorplan and views check pass
+     - +5.7 (sign-off)
+     - 0
+     - +8.0 (sign-off, func FF)
+     - 0
+     - 0
+     - 7,181
+     - :doc:`apply_holds`
+   * - release 1.2, apply repair, clean sign-off of record
+     - e374def (layout and record)
+     - sign-off with --record, SIGNOFF PASS; every own check, floorplan and views check pass
+     - +21.5 (sign-off)
+     - 0
+     - +9.0 (sign-off, shift FF)
+     - 0
+     - 0
+     - 7,291
+     - :doc:`apply_holds`
+   * - release 1.3, apply repair, clean sign-off of record
+     - e374def (layout and record)
+     - sign-off with --record, SIGNOFF PASS; every own check, floorplan and views check pass
+     - +15.3 (sign-off)
+     - 0
+     - +10.6 (sign-off, func FF)
+     - 1 track on 1 edge (let through)
+     - 0
+     - 7,303
+     - :doc:`apply_holds`
+   * - release 1.4, apply repair, clean sign-off of record
+     - e374def (layout and record)
+     - sign-off with --record, SIGNOFF PASS; every own check, floorplan and views check pass
+     - +31.7 (sign-off)
+     - 0
+     - +7.9 (sign-off, shift FF)
+     - 0
+     - 0
+     - 4,560
+     - :doc:`apply_holds`
+   * - release 1.5, apply repair, clean sign-off of record
+     - e374def (layout and record)
+     - sign-off with --record, SIGNOFF PASS; every own check, floorplan and views check pass
+     - +14.8 (sign-off)
+     - 0
+     - +10.0 (sign-off, func FF)
+     - 0
+     - 0
+     - 7,247
+     - :doc:`apply_holds`
+   * - release 1.6, apply repair, clean sign-off of record
+     - e374def (layout and record)
+     - sign-off with --record, SIGNOFF PASS; every own check, floorplan and views check pass
+     - +14.1 (sign-off)
+     - 0
+     - +11.0 (sign-off, shift FF)
+     - 0
+     - 0
+     - 7,243
+     - :doc:`apply_holds`
+   * - release 1.7, apply repair, clean sign-off of record
+     - e374def (layout and record)
+     - sign-off with --record, SIGNOFF PASS; every own check, floorplan and views check pass
+     - +19.5 (sign-off)
+     - 0
+     - +10.2 (sign-off, func FF)
+     - 0
+     - 0
+     - 7,554
+     - :doc:`apply_holds`
