@@ -4,9 +4,26 @@ Integration notes
 ``dpd`` is delivered as one hardened level with its own sign-off. You place it as a
 macro in the channel and connect it as the interface specification describes. This
 page describes release 1.1, which is release 1.0 with ECO 1 (the clipped-code event)
-made on its routed database, and then what differs in release 1.2, the 1.6 GHz grade. The figures come from the sign-off run and the own checks
-on the layouts of commit 66dde59 (release 1.1's final DEF sha256 15330374...), unless a
-figure names release 1.0's release run (layout of cd89b5f).
+made on its routed database, and then what differs in releases 1.2 to 1.7. The figures
+come from the sign-off and the own checks on the layouts of the clean sign-off run at
+commit e374def. The port slacks are read with the same timer on release 1.1's final
+layout, as the section "Port timing" says.
+
+Apply and BLOCKS in every release
+---------------------------------
+
+Every release, 1.0 to 1.7, behaves as follows at the ports and registers:
+
+- Apply finishes under any pattern of ``wave_hold``, however short and regular the held
+  windows are. It also writes the banks in cycles with ``wave_valid`` low or correction
+  disabled while ``wave_hold`` is low (interface specification, "Fitter and apply").
+- ``BLOCKS`` reads 0 during a dclk reset, that is while ``DCLK_RESET`` reads 1, and for
+  three hclk cycles after ``DCLK_RESET`` reads 0 (interface specification, Registers).
+
+Every release was laid out again. Its netlist, timing views, SPEF, GDS and scan chain
+list are new and must be taken together, never mixed with an earlier delivery. The LEF
+does not change: releases 1.1, 1.2, 1.3, 1.5 and 1.6 keep release 1.0's outline and pins,
+and releases 1.4 and 1.7 keep their own. Software needs no change.
 
 What changed in release 1.1
 ---------------------------
@@ -19,7 +36,8 @@ What changed in release 1.1
   with release 1.0 stays valid.
 - The timing views, the netlist, the SPEF and the scan chain list are new. Use release
   1.1's set together.
-- Ten scan chains grew by the 19 new flops, and their inversions changed (see Scan).
+- Ten scan chains grew by the 19 new flops, and nine of them changed their end-to-end
+  inversion (see Scan).
 
 The 1.6 GHz grade (release 1.2)
 -------------------------------
@@ -47,18 +65,19 @@ What you change for the grade:
      - Mean
      - Latest sink
    * - SS
-     - 304.9 ps
-     - 320.4 ps
+     - 303.4 ps
+     - 318.7 ps
    * - TT
-     - 225.0 ps
-     - 239.3 ps
+     - 224.3 ps
+     - 238.1 ps
    * - FF
-     - 180.1 ps
-     - 194.2 ps
+     - 179.7 ps
+     - 193.0 ps
 
-These are the own clock tree check's figures on the grade's layout of commit 6b8126c.
-The grade's scan chains were stitched again (16 chains: thirteen of 579 flops, one of 569 and two of 236), so take
-their order and inversions from the grade's ``dpd_scan_chains.txt``.
+These are the own clock tree check's figures on the grade's layout of the clean sign-off
+run at commit e374def. The grade's scan chains were stitched again (16 chains: thirteen
+of 579 flops, one of 569 and two of 236, with 7 lockup latches), so take their order and
+inversions from the grade's ``dpd_scan_chains.txt``.
 
 What you need not change: the outline, the pins, the pin order, the register map,
 the reset sequence in cycles, and the scan ports. The delay from the DAC through the ADC,
@@ -80,36 +99,20 @@ Release 1.3 is release 1.2 with ``EVENTS`` bit 4, ``CLIP_HIGH`` (a lane clipped 
 corrected code to 16383), and bit 5, ``CLIP_LOW`` (a lane clipped one to 0). Each follows
 the rules of bit 3 for the clips of its own direction, and bit 3 keeps its meaning, so
 software written for release 1.1 runs unchanged (interface specification, "Clip
-direction"). The 1.48 GHz part, releases 1.0 and 1.1, has no spare cells and does not
-get the bits; they read as zero there.
+direction"). The 1.48 GHz part, releases 1.0 and 1.1, does not get the bits; they read
+as zero there.
 
-The change is made in metal alone, from 74 of the grade's spare cells. Every cell, fill
-included, keeps its master, place and orientation, and only wiring changes. For a die
-that has taken release 1.2, the change needs new masks for these layers, from a
-per-layer comparison of the two GDS files (``make LEVEL=eco2 compare_release``):
+Release 1.3 is synthesized from release 1.2's sources with the clip-direction change and
+laid out with the grade's settings on release 1.0's floorplan. It keeps release 1.2's
+outline, pins and pin order, and its ``dpd.lef`` is the same file as release 1.2's (an
+empty ``diff``, ``make LEVEL=eco2 compare_release``). Its cells and every mask
+differ from release 1.2's, so a die that has taken release 1.2 needs a full mask set for
+release 1.3. Release 1.3 is not offered as a metal-only change of release 1.2. The
+scripts of that change stay in the tree and run at commit 68a4a2b.
 
-.. list-table:: GDS layers of release 1.3 against release 1.2
-   :header-rows: 1
-
-   * - Layers
-     - Result
-   * - M1 (19/0)
-     - differs: the landing pads of new V1 vias
-   * - V1 (21/0), M2 (20/0), V2 (25/0), M3 (30/0), V3 (35/0), M4 (40/0), V4 (45/0),
-       M5 (50/0), V5 (55/0), M6 (60/0), V6 (65/0), M7 (70/0)
-     - differ
-   * - V7 (75/0), M8 (80/0), V8 (85/0), M9 (90/0), their pin and label layers, and every
-       layer below M1
-     - equal
-
-The base layers are equal, since every placed cell is (the comparison checks the cell
-instances as a whole). Release 1.3's ``dpd.lef`` is the same file as release 1.2's (an
-empty ``diff``), so the chip floorplan stays valid.
-
-What you change for release 1.3: the timing views, the netlist, the SPEF and the scan
-chain list, used together, and the register description of ``EVENTS``. The clock tree's
-cells did not change, but it gained 14 sinks on existing leaves (four on dclk's free
-branch, ten on hclk's free branch), which moved the dclk insertion delay by up to 2 ps:
+What you change for release 1.3: the netlist, the timing views, the SPEF, the GDS and the
+scan chain list, used together, the register description of ``EVENTS``, and the dclk
+insertion delay that the sequencer's and the DAC's clocks are balanced to:
 
 .. list-table:: dclk insertion delay of release 1.3 from the pin, functional mode
    :header-rows: 1
@@ -118,20 +121,21 @@ branch, ten on hclk's free branch), which moved the dclk insertion delay by up t
      - Mean
      - Latest sink
    * - SS
-     - 307.1 ps
-     - 322.3 ps
+     - 303.6 ps
+     - 317.7 ps
    * - TT
-     - 226.6 ps
-     - 240.8 ps
+     - 224.3 ps
+     - 237.4 ps
    * - FF
-     - 181.3 ps
-     - 195.4 ps
+     - 179.7 ps
+     - 192.5 ps
 
-These are the own clock tree check's figures on the layout built by commit 766d230. Chain
-12 grew from 580 to 584 cells and chain 15 from 237 to 247, with their output inversions
-unchanged, but the load polarity of 114 flops inside chain 15 turned around, so release
-1.2's scan patterns do not serve release 1.3; take the order and inversions from release
-1.3's ``dpd_scan_chains.txt``.
+These are the own clock tree check's figures on the layout of the clean sign-off run at
+commit e374def. The 16 scan chains were stitched for this layout: thirteen of 579
+flops, one of 573 and two of 241, with 7 lockup latches, and every chain inverts end to
+end. Release 1.2's scan patterns do not serve release 1.3, so take the order and
+inversions from release 1.3's ``dpd_scan_chains.txt``. The layout holds the grade's 146
+spare cells in the same 12 groups, named ``spare_GROUP_FUNCTION_N`` and tied low by group.
 
 ``make LEVEL=eco2 views`` writes release 1.3's views under ``build/eco2/views/``.
 
@@ -188,21 +192,22 @@ use. The delay from the DAC through the ADC, outside the block, must fit in abou
      - Mean
      - Latest sink
    * - SS
-     - 278.2 ps
-     - 296.4 ps
+     - 276.9 ps
+     - 291.0 ps
    * - TT
-     - 204.9 ps
-     - 220.0 ps
+     - 204.2 ps
+     - 215.9 ps
    * - FF
-     - 164.0 ps
-     - 177.6 ps
+     - 163.6 ps
+     - 174.2 ps
 
-These are the own clock tree check's figures on the layout built by commit e975910. The
-16 scan chains were stitched for this layout: chains 0 to 12 hold 355 flops, chain 13
-352, and chains 14 and 15 241 each, with 7 lockup latches. Take the order and inversions
-from release 1.4's ``dpd_scan_chains.txt``. The layout holds 168 spare cells in eight
-groups (one below each lane's banks, two in the centre column above the accumulators,
-two beside the AHB pins), named ``spare_GROUP_FUNCTION_N`` and tied low by group.
+These are the own clock tree check's figures on the layout of the clean sign-off run at
+commit e374def. The 16 scan chains were stitched for this layout: chains 0 to 12 hold
+355 flops, chain 13 352, and chains 14 and 15 241 each, with 7 lockup latches. Take the
+order and inversions from release 1.4's ``dpd_scan_chains.txt``. The layout holds 168
+spare cells in eight groups (one below each lane's banks, two in the centre column above
+the accumulators, two beside the AHB pins), named ``spare_GROUP_FUNCTION_N`` and tied low
+by group.
 
 ``make LEVEL=lane4 views`` writes release 1.4's views under ``build/lane4/views/``.
 
@@ -237,35 +242,35 @@ What you change for release 1.5:
      - Mean
      - Latest sink
    * - SS
-     - 307.6 ps
-     - 321.9 ps
+     - 307.4 ps
+     - 325.6 ps
    * - TT
-     - 226.6 ps
-     - 238.7 ps
+     - 226.8 ps
+     - 241.6 ps
    * - FF
-     - 181.3 ps
-     - 192.6 ps
+     - 181.8 ps
+     - 195.2 ps
 
 - the scan patterns: the 16 chains were stitched for this layout (thirteen of 579 flops, one
-  of 574 and two of 236, with 13 lockup latches, where the table bus registers and each store
+  of 575 and two of 236, with 13 lockup latches, where the table bus registers and each store
   row form branches of their own); take the order and inversions from release 1.5's
   ``dpd_scan_chains.txt``. The store's row pointer finds a single row again within five lane
   edges after scan shift, so no reset is needed between scan and traffic for the store; the
   reset sequence of the Bring-up section still applies.
 
-These are the own clock tree check's figures on the layout of the second full pass of
-``runs/low_power.rst``. The layout holds 232 spare cells and tie cells in 12 groups (one in the
+These are the own clock tree check's figures on the layout of the clean sign-off run at
+commit e374def. The layout holds 232 spare cells and tie cells in 12 groups (one in the
 band of each lane, two in the centre column, two beside the AHB pins), with the mix of release
 1.4: buffers, an XNOR, an XOR and a five-input OR in every group, and flops in every group,
 six in the centre and five by the AHB pins. They are named ``spare_GROUP_FUNCTION_N`` and tied
 low by group.
 
-Power. The sign-off figure on the sustained workload run at TT is 106.2 mW (release 1.1:
-160.2 mW), with the specification's macro estimates. That run spends four fifths of its time
+Power. The sign-off figure on the sustained workload run at TT is 105.6 mW (release 1.1:
+160.1 mW), with the specification's macro estimates. That run spends four fifths of its time
 in start-up with the table being loaded under ``wave_hold``, where the table banks are now
 clocked only when accessed. Under sustained traffic, where every sample reads both banks,
-release 1.5 draws 6.35 mW less than release 1.1 by the same views (178.5 mW against 184.9 mW
-with the estimates; standard cells 45.6 mW against 48.7 mW). Budget the chassis with the
+release 1.5 draws 6.7 mW less than release 1.1 by the same views (178.7 mW against 185.4 mW
+with the estimates; standard cells 45.3 mW against 48.7 mW). Budget the chassis with the
 sustained figure.
 
 ``make LEVEL=lp views`` writes release 1.5's views under ``build/lp/views/``.
@@ -299,31 +304,31 @@ What you change for release 1.6:
      - Mean
      - Latest sink
    * - SS
-     - 312.0 ps
-     - 332.6 ps
+     - 303.6 ps
+     - 320.6 ps
    * - TT
-     - 229.2 ps
-     - 246.3 ps
+     - 222.8 ps
+     - 237.8 ps
    * - FF
-     - 183.1 ps
-     - 198.6 ps
+     - 177.9 ps
+     - 191.9 ps
 
 - the scan patterns: the 16 chains were stitched for this layout (thirteen of 585 flops, one of
-  576 and two of 236, with 13 lockup latches); take the order and inversions from release 1.6's
+  577 and two of 236, with 13 lockup latches); take the order and inversions from release 1.6's
   ``dpd_scan_chains.txt``. The store's row pointer finds a single row again within five lane
   edges after scan shift without a reset, as the own check ``scan_exit`` shows on the netlist
   for every value of the pointer.
 
-These are the own clock tree check's figures on the layout of ``runs/full_load_power.rst``. The
-dclk skew is larger than release 1.5's (48.3 ps at SS against 29.0 ps, limit 60 ps), because the
-tree is built to a slower edge with fewer buffers. The spare and tie cells are release 1.5's: 232
-in 12 groups, named ``spare_GROUP_FUNCTION_N`` and tied low by group.
+These are the own clock tree check's figures on the layout of the clean sign-off run at commit
+e374def. The dclk skew is larger than release 1.5's (39.4 ps at SS against 36.4 ps, limit
+60 ps), because the tree is built to a slower edge with fewer buffers. The spare and tie cells
+are release 1.5's: 232 in 12 groups, named ``spare_GROUP_FUNCTION_N`` and tied low by group.
 
 Power. Over the workload run's window of sustained traffic, where every sample reads both banks,
-sign-off gives 176.1 mW at TT with the specification's macro estimates (release 1.5: 179.2 mW,
-release 1.1: 185.5 mW), of which 42.7 mW in standard cells. Over the whole workload run, with its
-start-up, it gives 104.1 mW (release 1.5: 106.2 mW). Budget the chassis with the window's figure.
-The static drop at that activity is 2.25% on the worst rail.
+sign-off gives 176.1 mW at TT with the specification's macro estimates (release 1.5: 178.7 mW,
+release 1.1: 185.4 mW), of which 42.7 mW in standard cells. The whole workload run, with its
+start-up, was not measured on this layout. Budget the chassis with the window's figure.
+The static drop at that activity is 2.33% on the worst rail.
 
 ``make LEVEL=lp2 views`` writes release 1.6's views under ``build/lp2/views/``.
 
@@ -356,24 +361,24 @@ What you change for release 1.7:
      - Mean
      - Latest sink
    * - SS
-     - 311.2 ps
-     - 327.3 ps
+     - 320.2 ps
+     - 335.8 ps
    * - TT
-     - 228.9 ps
-     - 243.4 ps
+     - 235.5 ps
+     - 248.8 ps
    * - FF
-     - 183.3 ps
-     - 197.4 ps
+     - 188.7 ps
+     - 201.4 ps
 
-- the scan patterns: the chains were stitched for this layout (thirteen of 614 flops, one of 606,
+- the scan patterns: the chains were stitched for this layout (thirteen of 614 flops, one of 607,
   one of 250 and one of 249, with 13 lockup latches); take the order and inversions from release
   1.7's ``dpd_scan_chains.txt``. The new registers of the parity logic are on the chains like every
   other flop.
 - the software, for the two registers and the event below.
 
-These are the own clock tree check's figures on the layout of record (``runs/table_parity.rst``).
-The dclk skew is 45.2 ps at SS (limit 60 ps). The spare and tie cells are release 1.6's mix: 232
-in 12 groups, named ``spare_GROUP_FUNCTION_N`` and tied low by group.
+These are the own clock tree check's figures on the layout of the clean sign-off run at commit
+e374def. The dclk skew is 54.4 ps at SS (limit 60 ps). The spare and tie cells are release
+1.6's mix: 232 in 12 groups, named ``spare_GROUP_FUNCTION_N`` and tied low by group.
 
 The tables hold no defined content after power-up, and scan shift writes the banks with what
 the chains hold, so about three words in four fail their check until they are loaded. Load every
@@ -400,11 +405,12 @@ To see the checks work, set ``PARITY_INVERT`` (``TBLTEST`` bit 0), write one wor
 bit. The word then fails in every replica: samples that read it pass uncorrected, an AHB read of
 it ends with ERROR, and ``PARITYLOC`` names it. Write it again to repair it.
 
-Power. Over the workload run's window of sustained traffic sign-off gives 181.1 mW at TT
+Power. Over the workload run's window of sustained traffic sign-off gives 181.0 mW at TT
 with the specification's macro estimates (3.19 mW for each 256 x 34 bank), against 176.1 mW for
-release 1.6. The parity logic takes about 1.9 mW of it, mostly in the lanes, whose checkers clock
-with every sample, and in the clock tree that drives them. The static drop at that activity is
-2.08% on the worst rail.
+release 1.6. Its standard cells draw 44.5 mW against release 1.6's 42.7 mW, mostly in the lanes,
+whose checkers clock with every sample, and in the clock tree that drives them. The static drop at
+that activity is
+2.42% on the worst rail.
 
 ``make LEVEL=parity views`` writes release 1.7's views under ``build/parity/views/``.
 
@@ -519,12 +525,12 @@ The check fails where the view reads a port better than the block by more than 2
 
 - An optimistic arc moves your slack the wrong way, and none of your own margins is
   meant for it. With the same timer on both sides, only table interpolation and the
-  rounding of the written tables remain, which came to at most 0.7 ps. The limit of
+  rounding of the written tables remain, which came to at most 0.6 ps. The limit of
   2 ps stays under the 5 ps hold margin that the flow keeps on every path.
 - A pessimistic arc costs margin but cannot hide a failure. The model writer leaves
   out path exceptions with ``-through`` or ``-to``, which can only make arcs tighter,
-  and the largest pessimism (14.4 ps, setup of ``hwdata[8]`` at SS) is on AHB inputs with
-  at least 391 ps of setup slack against their budget. The limit of 25 ps admits it.
+  and the largest pessimism (10.0 ps, hold of ``hwdata[14]`` at SS) is on an AHB input
+  whose hold check the view makes stricter than the block. The limit of 25 ps admits it.
 
 ``make check_views_fault`` takes 30 ps off the clock-to-output tables of ``dac_data[0]``
 in a copy of the SS view and expects the check to fail on that arc. It does, on the
@@ -538,17 +544,17 @@ latest clock-to-output, with the view 30.2 ps faster than the block.
      - Most pessimistic
      - Where
    * - SS
-     - 0.7 ps
-     - 14.4 ps
-     - ``hwdata[8]`` setup
+     - 0.6 ps
+     - 10.0 ps
+     - ``hwdata[14]`` hold
    * - TT
-     - 0.4 ps
-     - 9.9 ps
-     - ``hwdata[8]`` setup
+     - 0.3 ps
+     - 9.1 ps
+     - ``hwdata[14]`` hold
    * - FF
      - 0.2 ps
-     - 7.6 ps
-     - ``hwdata[8]`` setup
+     - 7.4 ps
+     - ``hwdata[14]`` hold
 
 Port timing
 -----------
@@ -556,8 +562,10 @@ Port timing
 The port budgets of the specification are set against the mean arrival of the block's
 own clock at its registers (dclk for the waveform and DAC ports, hclk for AHB), except
 the ADC word, which is timed against the ``oclk`` pin because the ADC forwards oclk beside
-its data. The slacks are the worst of each interface over the three corners at
-sign-off in functional mode.
+its data. The slacks are the worst of each interface over the three corners in
+functional mode, read with the same timer on the final layout's extraction of each corner,
+without sign-off's 5% of on-chip variation (sign-off's own worst figures lie within 1 ps of
+them).
 
 .. list-table::
    :header-rows: 1
@@ -568,26 +576,26 @@ sign-off in functional mode.
      - Hold slack
    * - ``wave_*`` in
      - input delay 340 ps max, 60 ps min
-     - 57.1 ps (SS)
-     - 79.9 ps (FF)
+     - 72.7 ps (SS)
+     - 81.4 ps (FF)
    * - ``dac_*`` out
      - output delay 270 ps, DAC hold 40 ps
-     - 107.5 ps (SS)
-     - 40.9 ps (FF)
+     - 133.6 ps (SS)
+     - 36.1 ps (FF)
    * - ``adc_*`` in
      - input delay 760 ps max, 150 ps min
-     - 851.5 ps (SS)
-     - 77.0 ps (SS)
+     - 871.0 ps (SS)
+     - 81.3 ps (SS)
    * - AHB in
      - input delay 1.375 ns max, 0 min
-     - 391.1 ps (SS)
-     - 10.5 ps (FF)
+     - 381.3 ps (SS)
+     - 13.5 ps (FF)
    * - AHB out
      - output delay 1.375 ns max, 0 min
-     - 734.5 ps (SS)
-     - 121.9 ps (FF)
+     - 765.9 ps (SS)
+     - 108.5 ps (FF)
 
-``hresetn`` has 953.5 ps of recovery slack (SS) and 14.9 ps of removal slack (FF).
+``hresetn`` has 944.3 ps of recovery slack (SS) and 15.9 ps of removal slack (FF).
 ``drst_n`` and ``orst_n`` are bounded to one dclk period and have no port budget.
 
 Clocks
@@ -606,17 +614,17 @@ mean insertion delay of each corner.
      - Mean
      - Latest sink
    * - SS
-     - 301.3 ps
-     - 315.3 ps
+     - 298.3 ps
+     - 314.7 ps
    * - TT
-     - 221.4 ps
-     - 233.3 ps
+     - 220.7 ps
+     - 234.4 ps
    * - FF
-     - 176.5 ps
-     - 188.0 ps
+     - 177.3 ps
+     - 189.7 ps
 
 These are the own clock tree check's figures, taken over the 8,120 registers and 16
-macro clock pins of dclk. Within the block, the skew is 20.2 ps on dclk and 16.2 ps on
+macro clock pins of dclk. Within the block, the skew is 23.5 ps on dclk and 15.0 ps on
 fclk (SS). The timing views give the ``dclk`` pin's earliest and latest clock-tree path,
 which a clock tree tool can take as the pin's insertion delay.
 
@@ -702,18 +710,18 @@ inactive. Clock ``sclk`` at up to 100 MHz. Sixteen chains run from ``scan_in[k]`
 ``scan_out[k]``, with a lockup latch wherever a chain passes from one clock tree to the
 next. In functional use, tie ``scan_mode`` and ``scan_en`` low.
 
-.. list-table:: Scan chains of release 1.1 (layout of commit 66dde59)
+.. list-table:: Scan chains of release 1.1
    :header-rows: 1
 
    * - Chains
      - Flops
      - Lockup latches
      - Inverts end to end
-   * - 0, 3, 7
+   * - 1, 4, 8
      - 578 each
      - none
      - no
-   * - 1, 2, 4, 5, 6, 8, 9
+   * - 0, 2, 3, 5, 6, 7, 9
      - 579 each
      - none
      - yes
@@ -758,7 +766,7 @@ may change only while both inputs of every root mux are low (specification, sect
 Power
 -----
 
-``VDD`` and ``VSS`` are the only supplies. The static IR drop was 2.03% on VDD and 2.23%
+``VDD`` and ``VSS`` are the only supplies. The static IR drop was 2.29% on VDD and 2.37%
 on VSS against a limit of 3% (sign-off ``ir``), with each supply fed at its
 10 pins on M9. The macro power in that analysis comes from the macros' typical Liberty
 at the workload's activity and from the specification's estimates (3 mW per table
@@ -772,16 +780,16 @@ macros and 2.5 mW on each of the 4 accumulator macros.
      - Value
      - Source
    * - Hold-fixing cells
-     - 3.44% of standard-cell area (247.6 of 7,198.6 um2)
+     - 3.39% of standard-cell area (243.4 of 7,181.2 um2)
      - own check ``hold_cells``
    * - Idle over full-load standard-cell power
-     - 3.1% (1.513 of 48.671 mW, TT)
+     - 3.0% (1.457 of 48.510 mW, TT)
      - own check ``idle_power``
    * - SLVT cells
-     - 4.9% of instances
+     - 4.6% of instances
      - own check ``slvt_share``
    * - Total power, workload test
-     - 160.2 mW (TT)
+     - 160.1 mW (TT)
      - sign-off ``power``
 
 Estimates
